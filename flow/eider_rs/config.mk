@@ -16,13 +16,16 @@ export VERILOG_FILES = $(EIDER_ROOT)/rtl/eider_pkg.sv \
 export SDC_FILE      = $(EIDER_ROOT)/constraints/eider_rs.sdc
 
 # ========================= Tile views ==============================
-# The top is built on the tile's views after its clock tree, so that
-# its back end runs beside the tile's route, and merges the routed
-# tile's layout. Sign-off reads the routed tile's views. The placed
-# tile's views suit only synthesis and placement: their clock pin loads
-# every register, and a tree balanced to them is 1 ns late.
+# The top is built and signed off on the routed tile's views, and
+# merges the routed tile's layout. The views after the tile's clock
+# tree (build/eider_tile/cts_views, 'make tile-cts-views') let the top
+# start beside the tile's route, but their clock latency is not the
+# routed tile's, and a top tree balanced to them misses hold on the
+# routed views. The placed tile's views suit only synthesis and
+# placement: their clock pin loads every register, and a tree balanced
+# to them is 1 ns late.
 # TILE_VIEWS_DIR and TILE_GDS name other views on make's command line.
-export TILE_VIEWS_DIR   ?= $(EIDER_ROOT)/build/eider_tile/cts_views
+export TILE_VIEWS_DIR   ?= $(EIDER_ROOT)/build/eider_tile/views
 export TILE_GDS         ?= $(EIDER_ROOT)/build/eider_tile/final/6_final.gds
 export TILE_LEF         ?= $(TILE_VIEWS_DIR)/eider_tile.lef
 export TILE_LIB_SLOW    ?= $(TILE_VIEWS_DIR)/eider_tile_SS.lib
@@ -93,6 +96,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.40
 export PLACE_OPTIONS     = -max_phi_coef 1.03
 export READY_TABLE_PADDING = 2
+export DISPATCH_PADDING    = 0
 export SLVT_MODULES      =
 export SLVT_MAX_SHARE    = 0.32
 export NUM_CORES         = 4

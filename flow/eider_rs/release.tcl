@@ -27,6 +27,16 @@ set_placement_padding -instances $ready_table \
     -left $::env(READY_TABLE_PADDING) -right $::env(READY_TABLE_PADDING)
 puts "Ready table cells padded: [llength $ready_table]"
 
+# The dispatch logic beside it packs its cells at the placer's density
+# too; DISPATCH_PADDING sites on each side thin it where its nets meet
+# the ready table's outputs.
+if {$::env(DISPATCH_PADDING) > 0} {
+    set dispatch [get_cells u_dispatch/*]
+    set_placement_padding -instances $dispatch \
+        -left $::env(DISPATCH_PADDING) -right $::env(DISPATCH_PADDING)
+    puts "Dispatch cells padded: [llength $dispatch]"
+}
+
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 detailed_placement
 
