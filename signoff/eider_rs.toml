@@ -73,29 +73,111 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# Feed points: the two M9 straps of a bump's own net under each 25 um
-# bump, at the bump's centre (bumps.tcl writes them from the grid)
+# Feed points: each bump's pad joins the M9 straps of its net that it
+# covers over their whole overlap, so each of the two straps under a
+# 25 um pad is fed at five points 5 um apart across it. Written by
+# flow/eider_rs/bumps.tcl from the grid (build/eider_rs/bump_sources.toml).
 sources.VDD = [
-    ["M9", 10.865, 102.170], ["M9", 23.365, 102.170], ["M9", 10.865, 202.170], ["M9", 23.365, 202.170],
-    ["M9", 60.865, 52.170], ["M9", 73.365, 52.170], ["M9", 60.865, 152.170], ["M9", 73.365, 152.170],
-    ["M9", 110.865, 102.170], ["M9", 123.365, 102.170], ["M9", 110.865, 202.170], ["M9", 123.365, 202.170],
-    ["M9", 160.865, 52.170], ["M9", 173.365, 52.170], ["M9", 160.865, 152.170], ["M9", 173.365, 152.170],
-    ["M9", 210.865, 102.170], ["M9", 223.365, 102.170], ["M9", 210.865, 202.170], ["M9", 223.365, 202.170],
-    ["M9", 260.865, 52.170], ["M9", 273.365, 52.170], ["M9", 260.865, 152.170], ["M9", 273.365, 152.170],
-    ["M9", 310.865, 102.170], ["M9", 323.365, 102.170], ["M9", 310.865, 202.170], ["M9", 323.365, 202.170],
-    ["M9", 360.865, 52.170], ["M9", 373.365, 52.170], ["M9", 360.865, 152.170], ["M9", 373.365, 152.170],
-    ["M9", 410.865, 102.170], ["M9", 423.365, 102.170], ["M9", 410.865, 202.170], ["M9", 423.365, 202.170],
-    ["M9", 460.865, 52.170], ["M9", 473.365, 52.170], ["M9", 460.865, 152.170], ["M9", 473.365, 152.170],
+    ["M9", 10.865, 92.170], ["M9", 10.865, 97.170], ["M9", 10.865, 102.170], ["M9", 10.865, 107.170],
+    ["M9", 10.865, 112.170], ["M9", 23.365, 92.170], ["M9", 23.365, 97.170], ["M9", 23.365, 102.170],
+    ["M9", 23.365, 107.170], ["M9", 23.365, 112.170], ["M9", 10.865, 192.170], ["M9", 10.865, 197.170],
+    ["M9", 10.865, 202.170], ["M9", 10.865, 207.170], ["M9", 10.865, 212.170], ["M9", 23.365, 192.170],
+    ["M9", 23.365, 197.170], ["M9", 23.365, 202.170], ["M9", 23.365, 207.170], ["M9", 23.365, 212.170],
+    ["M9", 60.865, 42.170], ["M9", 60.865, 47.170], ["M9", 60.865, 52.170], ["M9", 60.865, 57.170],
+    ["M9", 60.865, 62.170], ["M9", 73.365, 42.170], ["M9", 73.365, 47.170], ["M9", 73.365, 52.170],
+    ["M9", 73.365, 57.170], ["M9", 73.365, 62.170], ["M9", 60.865, 142.170], ["M9", 60.865, 147.170],
+    ["M9", 60.865, 152.170], ["M9", 60.865, 157.170], ["M9", 60.865, 162.170], ["M9", 73.365, 142.170],
+    ["M9", 73.365, 147.170], ["M9", 73.365, 152.170], ["M9", 73.365, 157.170], ["M9", 73.365, 162.170],
+    ["M9", 110.865, 92.170], ["M9", 110.865, 97.170], ["M9", 110.865, 102.170], ["M9", 110.865, 107.170],
+    ["M9", 110.865, 112.170], ["M9", 123.365, 92.170], ["M9", 123.365, 97.170], ["M9", 123.365, 102.170],
+    ["M9", 123.365, 107.170], ["M9", 123.365, 112.170], ["M9", 110.865, 192.170], ["M9", 110.865, 197.170],
+    ["M9", 110.865, 202.170], ["M9", 110.865, 207.170], ["M9", 110.865, 212.170], ["M9", 123.365, 192.170],
+    ["M9", 123.365, 197.170], ["M9", 123.365, 202.170], ["M9", 123.365, 207.170], ["M9", 123.365, 212.170],
+    ["M9", 160.865, 42.170], ["M9", 160.865, 47.170], ["M9", 160.865, 52.170], ["M9", 160.865, 57.170],
+    ["M9", 160.865, 62.170], ["M9", 173.365, 42.170], ["M9", 173.365, 47.170], ["M9", 173.365, 52.170],
+    ["M9", 173.365, 57.170], ["M9", 173.365, 62.170], ["M9", 160.865, 142.170], ["M9", 160.865, 147.170],
+    ["M9", 160.865, 152.170], ["M9", 160.865, 157.170], ["M9", 160.865, 162.170], ["M9", 173.365, 142.170],
+    ["M9", 173.365, 147.170], ["M9", 173.365, 152.170], ["M9", 173.365, 157.170], ["M9", 173.365, 162.170],
+    ["M9", 210.865, 92.170], ["M9", 210.865, 97.170], ["M9", 210.865, 102.170], ["M9", 210.865, 107.170],
+    ["M9", 210.865, 112.170], ["M9", 223.365, 92.170], ["M9", 223.365, 97.170], ["M9", 223.365, 102.170],
+    ["M9", 223.365, 107.170], ["M9", 223.365, 112.170], ["M9", 210.865, 192.170], ["M9", 210.865, 197.170],
+    ["M9", 210.865, 202.170], ["M9", 210.865, 207.170], ["M9", 210.865, 212.170], ["M9", 223.365, 192.170],
+    ["M9", 223.365, 197.170], ["M9", 223.365, 202.170], ["M9", 223.365, 207.170], ["M9", 223.365, 212.170],
+    ["M9", 260.865, 42.170], ["M9", 260.865, 47.170], ["M9", 260.865, 52.170], ["M9", 260.865, 57.170],
+    ["M9", 260.865, 62.170], ["M9", 273.365, 42.170], ["M9", 273.365, 47.170], ["M9", 273.365, 52.170],
+    ["M9", 273.365, 57.170], ["M9", 273.365, 62.170], ["M9", 260.865, 142.170], ["M9", 260.865, 147.170],
+    ["M9", 260.865, 152.170], ["M9", 260.865, 157.170], ["M9", 260.865, 162.170], ["M9", 273.365, 142.170],
+    ["M9", 273.365, 147.170], ["M9", 273.365, 152.170], ["M9", 273.365, 157.170], ["M9", 273.365, 162.170],
+    ["M9", 310.865, 92.170], ["M9", 310.865, 97.170], ["M9", 310.865, 102.170], ["M9", 310.865, 107.170],
+    ["M9", 310.865, 112.170], ["M9", 323.365, 92.170], ["M9", 323.365, 97.170], ["M9", 323.365, 102.170],
+    ["M9", 323.365, 107.170], ["M9", 323.365, 112.170], ["M9", 310.865, 192.170], ["M9", 310.865, 197.170],
+    ["M9", 310.865, 202.170], ["M9", 310.865, 207.170], ["M9", 310.865, 212.170], ["M9", 323.365, 192.170],
+    ["M9", 323.365, 197.170], ["M9", 323.365, 202.170], ["M9", 323.365, 207.170], ["M9", 323.365, 212.170],
+    ["M9", 360.865, 42.170], ["M9", 360.865, 47.170], ["M9", 360.865, 52.170], ["M9", 360.865, 57.170],
+    ["M9", 360.865, 62.170], ["M9", 373.365, 42.170], ["M9", 373.365, 47.170], ["M9", 373.365, 52.170],
+    ["M9", 373.365, 57.170], ["M9", 373.365, 62.170], ["M9", 360.865, 142.170], ["M9", 360.865, 147.170],
+    ["M9", 360.865, 152.170], ["M9", 360.865, 157.170], ["M9", 360.865, 162.170], ["M9", 373.365, 142.170],
+    ["M9", 373.365, 147.170], ["M9", 373.365, 152.170], ["M9", 373.365, 157.170], ["M9", 373.365, 162.170],
+    ["M9", 410.865, 92.170], ["M9", 410.865, 97.170], ["M9", 410.865, 102.170], ["M9", 410.865, 107.170],
+    ["M9", 410.865, 112.170], ["M9", 423.365, 92.170], ["M9", 423.365, 97.170], ["M9", 423.365, 102.170],
+    ["M9", 423.365, 107.170], ["M9", 423.365, 112.170], ["M9", 410.865, 192.170], ["M9", 410.865, 197.170],
+    ["M9", 410.865, 202.170], ["M9", 410.865, 207.170], ["M9", 410.865, 212.170], ["M9", 423.365, 192.170],
+    ["M9", 423.365, 197.170], ["M9", 423.365, 202.170], ["M9", 423.365, 207.170], ["M9", 423.365, 212.170],
+    ["M9", 460.865, 42.170], ["M9", 460.865, 47.170], ["M9", 460.865, 52.170], ["M9", 460.865, 57.170],
+    ["M9", 460.865, 62.170], ["M9", 473.365, 42.170], ["M9", 473.365, 47.170], ["M9", 473.365, 52.170],
+    ["M9", 473.365, 57.170], ["M9", 473.365, 62.170], ["M9", 460.865, 142.170], ["M9", 460.865, 147.170],
+    ["M9", 460.865, 152.170], ["M9", 460.865, 157.170], ["M9", 460.865, 162.170], ["M9", 473.365, 142.170],
+    ["M9", 473.365, 147.170], ["M9", 473.365, 152.170], ["M9", 473.365, 157.170], ["M9", 473.365, 162.170]
 ]
 sources.VSS = [
-    ["M9", 17.115, 52.170], ["M9", 29.615, 52.170], ["M9", 17.115, 152.170], ["M9", 29.615, 152.170],
-    ["M9", 67.115, 102.170], ["M9", 79.615, 102.170], ["M9", 67.115, 202.170], ["M9", 79.615, 202.170],
-    ["M9", 117.115, 52.170], ["M9", 129.615, 52.170], ["M9", 117.115, 152.170], ["M9", 129.615, 152.170],
-    ["M9", 167.115, 102.170], ["M9", 179.615, 102.170], ["M9", 167.115, 202.170], ["M9", 179.615, 202.170],
-    ["M9", 217.115, 52.170], ["M9", 229.615, 52.170], ["M9", 217.115, 152.170], ["M9", 229.615, 152.170],
-    ["M9", 267.115, 102.170], ["M9", 279.615, 102.170], ["M9", 267.115, 202.170], ["M9", 279.615, 202.170],
-    ["M9", 317.115, 52.170], ["M9", 329.615, 52.170], ["M9", 317.115, 152.170], ["M9", 329.615, 152.170],
-    ["M9", 367.115, 102.170], ["M9", 379.615, 102.170], ["M9", 367.115, 202.170], ["M9", 379.615, 202.170],
-    ["M9", 417.115, 52.170], ["M9", 429.615, 52.170], ["M9", 417.115, 152.170], ["M9", 429.615, 152.170],
-    ["M9", 467.115, 102.170], ["M9", 479.615, 102.170], ["M9", 467.115, 202.170], ["M9", 479.615, 202.170],
+    ["M9", 17.115, 42.170], ["M9", 17.115, 47.170], ["M9", 17.115, 52.170], ["M9", 17.115, 57.170],
+    ["M9", 17.115, 62.170], ["M9", 29.615, 42.170], ["M9", 29.615, 47.170], ["M9", 29.615, 52.170],
+    ["M9", 29.615, 57.170], ["M9", 29.615, 62.170], ["M9", 17.115, 142.170], ["M9", 17.115, 147.170],
+    ["M9", 17.115, 152.170], ["M9", 17.115, 157.170], ["M9", 17.115, 162.170], ["M9", 29.615, 142.170],
+    ["M9", 29.615, 147.170], ["M9", 29.615, 152.170], ["M9", 29.615, 157.170], ["M9", 29.615, 162.170],
+    ["M9", 67.115, 92.170], ["M9", 67.115, 97.170], ["M9", 67.115, 102.170], ["M9", 67.115, 107.170],
+    ["M9", 67.115, 112.170], ["M9", 79.615, 92.170], ["M9", 79.615, 97.170], ["M9", 79.615, 102.170],
+    ["M9", 79.615, 107.170], ["M9", 79.615, 112.170], ["M9", 67.115, 192.170], ["M9", 67.115, 197.170],
+    ["M9", 67.115, 202.170], ["M9", 67.115, 207.170], ["M9", 67.115, 212.170], ["M9", 79.615, 192.170],
+    ["M9", 79.615, 197.170], ["M9", 79.615, 202.170], ["M9", 79.615, 207.170], ["M9", 79.615, 212.170],
+    ["M9", 117.115, 42.170], ["M9", 117.115, 47.170], ["M9", 117.115, 52.170], ["M9", 117.115, 57.170],
+    ["M9", 117.115, 62.170], ["M9", 129.615, 42.170], ["M9", 129.615, 47.170], ["M9", 129.615, 52.170],
+    ["M9", 129.615, 57.170], ["M9", 129.615, 62.170], ["M9", 117.115, 142.170], ["M9", 117.115, 147.170],
+    ["M9", 117.115, 152.170], ["M9", 117.115, 157.170], ["M9", 117.115, 162.170], ["M9", 129.615, 142.170],
+    ["M9", 129.615, 147.170], ["M9", 129.615, 152.170], ["M9", 129.615, 157.170], ["M9", 129.615, 162.170],
+    ["M9", 167.115, 92.170], ["M9", 167.115, 97.170], ["M9", 167.115, 102.170], ["M9", 167.115, 107.170],
+    ["M9", 167.115, 112.170], ["M9", 179.615, 92.170], ["M9", 179.615, 97.170], ["M9", 179.615, 102.170],
+    ["M9", 179.615, 107.170], ["M9", 179.615, 112.170], ["M9", 167.115, 192.170], ["M9", 167.115, 197.170],
+    ["M9", 167.115, 202.170], ["M9", 167.115, 207.170], ["M9", 167.115, 212.170], ["M9", 179.615, 192.170],
+    ["M9", 179.615, 197.170], ["M9", 179.615, 202.170], ["M9", 179.615, 207.170], ["M9", 179.615, 212.170],
+    ["M9", 217.115, 42.170], ["M9", 217.115, 47.170], ["M9", 217.115, 52.170], ["M9", 217.115, 57.170],
+    ["M9", 217.115, 62.170], ["M9", 229.615, 42.170], ["M9", 229.615, 47.170], ["M9", 229.615, 52.170],
+    ["M9", 229.615, 57.170], ["M9", 229.615, 62.170], ["M9", 217.115, 142.170], ["M9", 217.115, 147.170],
+    ["M9", 217.115, 152.170], ["M9", 217.115, 157.170], ["M9", 217.115, 162.170], ["M9", 229.615, 142.170],
+    ["M9", 229.615, 147.170], ["M9", 229.615, 152.170], ["M9", 229.615, 157.170], ["M9", 229.615, 162.170],
+    ["M9", 267.115, 92.170], ["M9", 267.115, 97.170], ["M9", 267.115, 102.170], ["M9", 267.115, 107.170],
+    ["M9", 267.115, 112.170], ["M9", 279.615, 92.170], ["M9", 279.615, 97.170], ["M9", 279.615, 102.170],
+    ["M9", 279.615, 107.170], ["M9", 279.615, 112.170], ["M9", 267.115, 192.170], ["M9", 267.115, 197.170],
+    ["M9", 267.115, 202.170], ["M9", 267.115, 207.170], ["M9", 267.115, 212.170], ["M9", 279.615, 192.170],
+    ["M9", 279.615, 197.170], ["M9", 279.615, 202.170], ["M9", 279.615, 207.170], ["M9", 279.615, 212.170],
+    ["M9", 317.115, 42.170], ["M9", 317.115, 47.170], ["M9", 317.115, 52.170], ["M9", 317.115, 57.170],
+    ["M9", 317.115, 62.170], ["M9", 329.615, 42.170], ["M9", 329.615, 47.170], ["M9", 329.615, 52.170],
+    ["M9", 329.615, 57.170], ["M9", 329.615, 62.170], ["M9", 317.115, 142.170], ["M9", 317.115, 147.170],
+    ["M9", 317.115, 152.170], ["M9", 317.115, 157.170], ["M9", 317.115, 162.170], ["M9", 329.615, 142.170],
+    ["M9", 329.615, 147.170], ["M9", 329.615, 152.170], ["M9", 329.615, 157.170], ["M9", 329.615, 162.170],
+    ["M9", 367.115, 92.170], ["M9", 367.115, 97.170], ["M9", 367.115, 102.170], ["M9", 367.115, 107.170],
+    ["M9", 367.115, 112.170], ["M9", 379.615, 92.170], ["M9", 379.615, 97.170], ["M9", 379.615, 102.170],
+    ["M9", 379.615, 107.170], ["M9", 379.615, 112.170], ["M9", 367.115, 192.170], ["M9", 367.115, 197.170],
+    ["M9", 367.115, 202.170], ["M9", 367.115, 207.170], ["M9", 367.115, 212.170], ["M9", 379.615, 192.170],
+    ["M9", 379.615, 197.170], ["M9", 379.615, 202.170], ["M9", 379.615, 207.170], ["M9", 379.615, 212.170],
+    ["M9", 417.115, 42.170], ["M9", 417.115, 47.170], ["M9", 417.115, 52.170], ["M9", 417.115, 57.170],
+    ["M9", 417.115, 62.170], ["M9", 429.615, 42.170], ["M9", 429.615, 47.170], ["M9", 429.615, 52.170],
+    ["M9", 429.615, 57.170], ["M9", 429.615, 62.170], ["M9", 417.115, 142.170], ["M9", 417.115, 147.170],
+    ["M9", 417.115, 152.170], ["M9", 417.115, 157.170], ["M9", 417.115, 162.170], ["M9", 429.615, 142.170],
+    ["M9", 429.615, 147.170], ["M9", 429.615, 152.170], ["M9", 429.615, 157.170], ["M9", 429.615, 162.170],
+    ["M9", 467.115, 92.170], ["M9", 467.115, 97.170], ["M9", 467.115, 102.170], ["M9", 467.115, 107.170],
+    ["M9", 467.115, 112.170], ["M9", 479.615, 92.170], ["M9", 479.615, 97.170], ["M9", 479.615, 102.170],
+    ["M9", 479.615, 107.170], ["M9", 479.615, 112.170], ["M9", 467.115, 192.170], ["M9", 467.115, 197.170],
+    ["M9", 467.115, 202.170], ["M9", 467.115, 207.170], ["M9", 467.115, 212.170], ["M9", 479.615, 192.170],
+    ["M9", 479.615, 197.170], ["M9", 479.615, 202.170], ["M9", 479.615, 207.170], ["M9", 479.615, 212.170]
 ]

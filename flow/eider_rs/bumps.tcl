@@ -5,6 +5,12 @@
 # alternating, each a 25 um pad. grid.tcl aligns the M9 straps to the
 # same lattice. Writes bumps.csv (net and centre of each bump) and
 # bump_sources.toml (feed points on the M9 straps under each pad).
+#
+# A pad joins each of its net's M9 straps over the whole length that
+# it covers. The feed points therefore stand on each such strap at
+# 5 um intervals across the pad, not at its centre alone: fed at
+# the centre only, P7's VDD read 2.50 % of drop, 7.2 mV on average, most
+# of it in the 2 um of strap around each point.
 
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
@@ -20,6 +26,13 @@ set centre_y [expr {($die_y0 + $die_y1) / 2.0}]
 set pitch 50.0
 set pad 25.0
 set half [expr {$pad / 2.0}]
+# Feed points lie 5 um apart along a strap, the outermost 2.5 um
+# inside the pad's edge (sign-off gives each point a 2 um square).
+set feed_step 5.0
+set feed_offsets {}
+for {set k -2} {$k <= 2} {incr k} {
+    lappend feed_offsets [expr {$k * $feed_step}]
+}
 
 # ========================= Lattice =================================
 # Centres half a pitch off the die centre, so that the array holds as
@@ -71,7 +84,9 @@ foreach bump $bumps {
         error [format "%s bump at %.3f %.3f covers %d of its M9 straps" $net $x $y [llength $straps]]
     }
     foreach strap_x $straps {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+        foreach offset $feed_offsets {
+            dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+        }
     }
 }
 close $csv
@@ -82,4 +97,4 @@ dict for {net points} $sources {
     puts $toml "sources.$net = \[[join $points {, }]\]"
 }
 close $toml
-puts "Bumps: [llength $bumps], [dict size $sources] nets, two feed points each"
+puts "Bumps: [llength $bumps], [dict size $sources] nets, [expr {2 * [llength $feed_offsets]}] feed points each"

@@ -96,7 +96,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.40
 export PLACE_OPTIONS     = -max_phi_coef 1.03
 export READY_TABLE_PADDING = 2
-export DISPATCH_PADDING    = 0
+export DISPATCH_PADDING    = 1
 export SLVT_MODULES      =
 export SLVT_MAX_SHARE    = 0.32
 export NUM_CORES         = 4
@@ -133,11 +133,11 @@ export ELECTRICAL_MARGIN = 20
 # ========================= Routing and fill ========================
 # Global-route adjustment of M2, M3 and M5, and of M4, M6 and M7
 # (corners.tcl).
-# Detailed routing takes eight threads, the other stages four.
+# Detailed routing takes ten threads, the other stages four.
 export ROUTE_ADJUSTMENT       = 0.25
 export ROUTE_ADJUSTMENT_UPPER = 0.05
 export GRT_ITERATIONS         = 5
-export ROUTE_THREADS          = 8
+export ROUTE_THREADS          = 10
 # The routed ECO repairs timing on extracted wires and routes its
 # changes again; TOP_ECO=0 on make's command line leaves it out.
 export TOP_ECO                = 1

@@ -35,15 +35,41 @@ foreach inst [$block getInsts] {
 
 set_global_routing_layers
 global_route -start_incremental -allow_congestion
+
+# The repair re-estimates each net that it changes. Without a source of
+# estimates it falls back to wire-load models (EST-0027), and the changed
+# nets then look all but free of wire. The global route's estimate
+# becomes that source, and the extracted SPEF is read again over it, so
+# that every unchanged net keeps its extracted wire.
+estimate_parasitics -global_routing
+foreach corner $corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(ROUTED_SPEF)]
+}
+puts [timing_line "Extracted, global-route estimates for changes"]
+
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal -verbose
 
+# A master of another Vt flavour has the same footprint and pins, so a
+# Vt swap keeps its place and its wires.
+proc same_footprint {old new} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $old "" old_base
+    regsub {_ASAP7_75t_(L|SL|R)$} $new "" new_base
+    return [expr {$old_base eq $new_base}]
+}
+
 set locked {}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne $master \
+            && [same_footprint [dict get $before $name] $master]} {
+        incr swapped
+    }
+    if {[dict exists $before $name] && [same_footprint [dict get $before $name] $master]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -56,7 +82,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "ECO cells: [llength $changed] new or resized"
+puts "ECO cells: [llength $changed] new or resized, $swapped Vt swaps kept in place"
 
 # ========================= Wires of the touched nets ===============
 # A net whose pins were added, resized or moved is routed afresh.

@@ -69,6 +69,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
+# The repair re-estimates each net that it changes. Without a source of
+# estimates it falls back to wire-load models (EST-0027), which left
+# the changed nets all but free of wire: ECO3 estimated -8.0 ps and
+# read -149.9 ps once extracted. The global route's estimate becomes
+# that source, and the extracted SPEF is read again over it, so that
+# every unchanged net keeps its extracted wire.
+estimate_parasitics -global_routing
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+puts [timing_line "Extracted, global-route estimates for changes"]
+
 # ========================= Useful skew at clock gates ===============
 # A gated group that misses setup at its registers' D or at its gate's
 # enable, while the paths its registers launch have slack, is clocked
