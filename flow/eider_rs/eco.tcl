@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 foreach corner $corners {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(ROUTED_SPEF)]
 }
-puts [timing_line "Extracted, global-route estimates for changes"]
+puts [timing_line "Extracted, estimates for changes"]
 
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose

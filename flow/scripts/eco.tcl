@@ -69,18 +69,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# The repair re-estimates each net that it changes. Without a source of
-# estimates it falls back to wire-load models (EST-0027), which left
-# the changed nets all but free of wire: ECO3 estimated -8.0 ps and
-# read -149.9 ps once extracted. The global route's estimate becomes
-# that source, and the extracted SPEF is read again over it, so that
-# every unchanged net keeps its extracted wire.
-estimate_parasitics -global_routing
-foreach corner $corners {
-    read_spef -corner $corner $spef
-}
-puts [timing_line "Extracted, global-route estimates for changes"]
-
 # ========================= Useful skew at clock gates ===============
 # A gated group that misses setup at its registers' D or at its gate's
 # enable, while the paths its registers launch have slack, is clocked
@@ -150,6 +138,23 @@ dict for {gate slacks} [gated_slacks] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 puts [timing_line "Useful skew"]
+
+# The repair re-estimates each net that it changes. Without a source of
+# estimates it falls back to wire-load models (EST-0027), which left
+# the changed nets all but free of wire: ECO3 estimated -8.0 ps and
+# read -149.9 ps once extracted. An estimate of their wires becomes
+# that source, and the extracted SPEF is read again over it, so that
+# every unchanged net keeps its extracted wire.
+# The source is set after the skew buffers: set ahead of them,
+# insert_buffer stopped in the detailed placer's legalCellPos (SIGFPE).
+# The tile's routed database holds no global route that the estimator
+# can read (EST-0005), so its estimates come from the placement, the
+# same Steiner trees and layer RC as the stages before the route.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+puts [timing_line "Extracted, estimates for changes"]
 
 # ========================= Repair ==================================
 # Changed nets are estimated by the resizer, the rest keep their
