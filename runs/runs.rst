@@ -25,6 +25,7 @@ P5     top     9015426      global route    -41.8     -74.4      -25.2 FF  808  
 P6     top     9015426      global route    -39.0     -449.9     -3.6 FF   711        \-        \-       125,257
 T7E3   tile    9015426      routed ECO      -149.9    -4,270.2   -4.2 FF   0          0         44,250   9,185
 P7     top     9015426      routed, final   -116.1    -16,046.2  -11.5 FF  1,661      1         32,727   125,257
+P8     top     9015426      global route    -40.5     -228.4     +4.1 FF   1,545      \-        32,498   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -172,3 +173,76 @@ SIGNOFF OPEN, 24 checks passed, slack and electrical open, with the same
 figures (-55.9 ps setup at SS, +6.8 ps hold at FF, 9.18 mW, 0.21% IR drop,
 no DRC violation in the windows the deck ran on, LVS passed).
 
+
+More of P7 was read and checked afterwards, on the same final database
+(``signoff run --only`` on a copy of the top's configuration that names
+P7's files; each check's own figures):
+
+- ``power`` passed 4 of 4 at 118.62 mW (each tile counted at its own
+  run's 9.18 mW). ``ir`` failed on VDD at 2.504% against 2.0%, 17.5 mV at
+  the spine's first row above the south tiles (x = 173 um, y = 87.75 um);
+  VSS passed. The feed points then stood at the centre of each pad, one on
+  each of its two M9 straps. Read in the same solver with five points on
+  each strap across the 25 um pad, the way a pad joins the straps that it
+  covers, VDD dropped 1.68% (11.8 mV at worst, 1.7 mV on average against
+  7.2 mV), so most of the 2.50% was the 2 um of strap around each point.
+  ``bumps.tcl`` now writes five points a strap (commit 9e85c43); that
+  solver run is not part of the flow, and the top's IR figure comes only
+  from sign-off on the next route.
+- ``equiv`` (6 of 6), ``rtl`` (6 of 6), ``gatesim`` (24 of 24),
+  ``crossings`` (2 of 2), ``sdc`` (21 of 21), ``constrained`` (19 of 19),
+  ``exceptions`` (3 of 3) and ``clocks`` (16 of 16) passed. ``macros``
+  failed 6 of 7: the tile's LEF that P7 was built with (the clock-tree
+  views) differs in its obstructions from the routed views' LEF that
+  sign-off names, as expected for P7.
+
+The flat hold paths were read. The worst at FF (-38.9 ps) runs from the
+input ``rn_disp_imm[116]`` to ``u_dispatch/disp_imm[116]``: flat, the port
+budget counts from the mean clock arrival of every register, the tiles'
+included (239.4 ps), while the top's dispatch registers are clocked at
+316.5 ps. The worst across a tile boundary (-16.4 ps) runs from tile 3's
+``u_issue/g_mask[8]`` (clocked at 256.4 ps) to
+``u_ready_table/now_mask_q[0][56]`` (clocked at 328.6 ps). Both show the
+top's registers clocked about 70 ps after the tiles' registers, which P7's
+tree took from the clock-tree views' latency rather than the routed tile's.
+The top is therefore built on the routed tile's views from commit d412085.
+
+The tile's routed ECO was read again. In ECO3 the repair's changed nets
+were estimated by wire-load models (EST-0027: no source of estimates had
+been set, since the SPEF is read, not estimated), which is why its estimate
+(-8.0 ps) stood so far from its extracted result (-149.9 ps); the same net
+of ``place7725`` carried 39.0 fF of wire after ECO3's reroute against
+22.9 fF in T7. Both ECO stages now set an estimate source and read the
+extracted SPEF over it, so that only changed nets are estimated (the
+top's from the global route; the tile's routed database holds no global
+route, EST-0005, so the tile's from the placement). On P7, reading the
+SPEF over the global route's estimates left the extracted slack unchanged
+(-117.5 ps), and a repair then ran without EST-0027.
+
+P8 is the 12-entry top on the routed views of T7 (``build/eider_tile/views``,
+the default from commit d412085) with the abstracts that obstruct the whole
+outline, the flow of commit 9e85c43. Two placements were taken to global
+route side by side. Without padding the dispatch cells (P8a) global route
+read -191.5 ps before repair and -98.1 ps setup, -7.2 ps hold after, with
+1,649 tracks over. With ``DISPATCH_PADDING = 1`` (P8, the row) it read
+-192.3 ps before repair and -40.5 ps setup (TNS -228.4 ps), +4.1 ps hold
+after, with 1,545 tracks over, so the padding became the default. Of the
+overflow, 875 tracks lie at the die's south edge (y = 0 to 10 um) and about
+50 in each 10 um band up the south tiles, in the columns at x = 0 to 20, 100 to 140,
+220 to 260, 300 to 320, 360 to 440 and 480 um, all on register-file nets
+(``rf_wr_data``, ``rf_rd_data``, ``rf_rd_addr``).
+
+P8's detailed route ran on ten threads from that global route. Its markers
+fell from 98,140 after the first pass over 30,735, 28,517, 11,990, 8,796,
+7,369, 6,274, 5,630, 4,604, 3,673, 2,430 and 1,887 to 1,371 after the
+thirteenth and 1,303 after the fourteenth, with passes of 10 to 20 minutes,
+more slowly than P7. After the fourteenth pass 1,017 of the 1,303 markers
+lay in x = 270 to 310 um, y = 130 to 170 um, and about 700 of them in the
+10 x 10 um at x = 285 to 295 um, y = 140 to 150 um, on M2 to M4 (end-of-line
+keep-outs, shorts and spacings), on the ready table's output nets
+(``ready[135]``, ``ready[136]``, ``ready[166]`` and others), the dispatch
+logic's own nets and some tile operand nets. The 20 x 20 um around it
+holds 947 of the dispatch logic's cells and 113 BUFx12 and BUFx24 drivers
+at 43% cell area (read on the global-route database), so the spot is one of
+wire convergence where the ready bits meet the dispatch slots' lookups,
+not of cell density.

@@ -177,6 +177,42 @@ takes 254 ps to drive 7.2 fF, and the ALU's low-half carry registers miss by
 three versions of the routed ECO have not given a better routed tile than
 the detailed route itself.
 
+Why the estimates missed, and a fourth version
+----------------------------------------------
+
+The three versions above estimated the nets that their repair changed with
+wire-load models. The stage reads the extracted SPEF and sets no source of
+estimates, so the resizer warned EST-0027 ("no estimated parasitics, using
+wire load models") and saw the changed nets almost free of wire. That is
+most of the gap between ECO3's estimate (-8.0 ps) and its extracted result
+(-149.9 ps). The rerouted wires were also longer: the net of ``place7725``,
+which feeds the ``grant_mask[2]`` port buffer, carried 39.0 fF of wire after
+ECO3 against 22.9 fF in T7, and its buffer's output slew reached 469 ps.
+
+The fourth version (run T7E4, commit e9e0dff) sets the placement's
+estimates as the source after the skew buffers and reads the extracted SPEF
+over them, so that unchanged nets keep their extracted wires and changed ones
+are estimated from their Steiner trees. The global route's estimates cannot
+serve here: the tile's routed database holds no global route that the
+estimator reads (EST-0005), and with a source set before the skew buffers,
+``insert_buffer`` stopped in the detailed placer (SIGFPE in
+``legalCellPos``). On T7 it gave:
+
+==========================================  ==========  =========
+T7E4 step                                   Setup SS    Hold FF
+==========================================  ==========  =========
+Routed, extracted                           -55.9 ps    +6.8 ps
+Groups clocked later                        -23.8 ps    -6.0 ps
+Placement estimates for changed nets        -24.9 ps    -6.4 ps
+Repaired                                    -8.2 ps     +5.0 ps
+==========================================  ==========  =========
+
+Repair changed 292 cells; their 583 nets and 1,261 nets of their neighbours
+lost their wires. On four threads the router went from 24,643 violations
+over 7,284, 6,221, 909, 362 and 360 to 244 in its first seven passes
+(about two hours).
+It had not finished when this record was written.
+
 Own checks on the final tile
 ============================
 

@@ -14,13 +14,15 @@ cycle), and issues the oldest ready op of each tile into that tile's two-phase
 
 The design is **not signed off**. The tile is routed with GDS and views and
 has had a full `signoff run` in both modes, with setup and slew open.
-The top is routed once (run P7, on the 83.7 um spine of doc/floorplan.rst,
-section 7): its detailed route ended with one marker, and its final database
-and merged GDS were written from it without the routed ECO, at -116.1 ps
-setup and -11.5 ps hold. That route ran top wires in strips at the tiles'
-edges that the tile views used for it left open but the routed tile uses,
-so it is not a hand-off route; the tile's abstracts now obstruct their whole
-outline, and the top must be routed again on them. `ENTRIES` is 12,
+The top was routed once (run P7, on the 83.7 um spine of doc/floorplan.rst,
+section 7), to one router marker, at -116.1 ps setup and -11.5 ps hold
+without the routed ECO; that route used strips at the tiles' edges that the
+routed tile uses, so it is not a hand-off route. Run P8 builds the top again
+on the routed tile's views with abstracts that obstruct the whole outline:
+-40.5 ps setup and +4.1 ps hold at global route after repair, 1,545 tracks
+of overflow, and its detailed route stood at 1,371 markers after 13 passes
+(3 h) when this commit was written, most of them in the spine's centre
+where the dispatch nets meet the ready table. `ENTRIES` is 12,
 the value in the allowed range of 12 to 20 nearest the 26,000-cell estimate.
 
 RTL freeze is declared at commit 9015426. The RTL and testbench have not
@@ -33,15 +35,16 @@ The tile's sign-off figures come from `signoff run` on the routed tile of run
 T7 (RTL of commit 9015426), rebuilt from a clean build folder by the flow of
 commit 39a3d40, which repeated every stage figure of the first T7, and built
 a third time by the flow of commit 938e77d with the same stage figures. The
-top's figures come from run P7, the flow of commit 938e77d (its final stage
-with the RVT fill of commit 3c05f84, `make top-final TOP_ECO=0`). Bench
+top's routed figures come from run P7, the flow of commit 938e77d (its final stage
+with the RVT fill of commit 3c05f84, `make top-final TOP_ECO=0`), and its
+global-route figures from run P8, the flow of commit 9e85c43. Bench
 figures come from `signoff run --only lock,design,bench` on the tree of
 commit dc7aae3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO estimated -8.0 ps but routed to -149.9 ps and is not used; top -116.1 ps routed on the tile's clock-tree views, before any ECO (-35.9 ps at global route) | T7, T7E3, P7 |
-| Hold at FF | >= 0 | tile +6.8 ps; every sign-off hold item passes; top -11.5 ps routed, before any ECO | T7, P7 |
+| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO estimated -8.0 ps but routed to -149.9 ps and is not used; top -116.1 ps routed on the tile's clock-tree views, before any ECO (-35.9 ps at global route); P8 on the routed views -40.5 ps at global route, not yet routed | T7, T7E3, P7, P8 |
+| Hold at FF | >= 0 | tile +6.8 ps; every sign-off hold item passes; top -11.5 ps routed, before any ECO; P8 +4.1 ps at global route | T7, P7, P8 |
 | Sustained ops per cycle | >= 4.0 | 3.895 at 12 entries (3.935 at 16), **missed** | bench `workload` |
 | Peak grants in one cycle | >= 8 | 8 | bench `burst` |
 | Ready op, presentation to grant | <= 5 cycles | 4 | bench `latency` |
@@ -52,11 +55,11 @@ commit dc7aae3.
 | Tile routing, DRC, LVS | clean | 0 router markers; sign-off routing and LVS pass, DRC 0 violations (deck on 36 of 108 windows; 22,624 markers in the 13 rules that stock blocks break too) | T7 |
 | Static IR drop, tile | 0.4% | 0.21% (1.45 mV on VDD, 1.44 mV on VSS) at 9.18 mW, fed at the 315 M7 landing points of each net | T7 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack and electrical open (pending); repeated on the third build | T7 |
-| Top sign-off | SIGNOFF PASS | not reached: the run on P7 had passed lock, size, design, placement and grid and failed structure (since fixed: `--only structure` 7 of 7) when it was stopped | P7 |
+| Top sign-off | SIGNOFF PASS | not reached. Checks run on P7: lock, size, design, placement, grid, structure, power, equiv, rtl, gatesim, crossings, sdc, constrained, exceptions and clocks pass; ir fails (VDD 2.50%); macros fails (P7 was built with the clock-tree views' LEF); routing, drc, lvs, slack and electrical not run | P7 |
 | Tile scan and four-state | chains flush, no unknown control output | 4 chains of 831-832 flops pass; four-state passes | T7 |
 | Top scan and four-state | chains flush, no unknown control output | 28,526 flops in 7 chains, all pass; four-state passes | P7 |
-| Flat timing (own check) | met | func SS setup -133.3 ps, FF hold -38.9 ps (flat hold 29-52 ps worse than either level alone, not yet read) | P7 + T7 |
-| Top routing, IR, DRC | clean, 2.0% | routed with 1 router marker, but with wires in the tiles' edge strips (not a hand-off route); global route left 1,661 tracks over (M7 over seven south-tile gcell columns beside straps); IR and DRC of the merged layout not yet read | P7 |
+| Flat timing (own check) | met | func SS setup -133.3 ps, FF hold -38.9 ps; the hold paths show the top's registers clocked about 70 ps after the tiles', P7's tree having been balanced to the clock-tree views | P7 + T7 |
+| Top routing, IR, DRC | clean, 2.0% | P7 routed with 1 router marker, but with wires in the tiles' edge strips (not a hand-off route); P8's global route left 1,545 tracks over (register-file wires at the south edge and over the south tiles); IR on P7 2.50% on VDD with feed points at pad centres, **missed** (1.68% in the same solver fed across each pad, as the flow now feeds it; not a sign-off figure); DRC not yet read | P7, P8 |
 
 ## What is closed and open
 
@@ -70,27 +73,34 @@ four-state simulations, floorplan, targets and grid pages) with
 
 Open, each with its figure in signoff/pending or runs/:
 
-- tile setup at SS misses on half-cycle paths (-55.9 ps over 59 endpoints, -5.3 ps at five outputs); the routed
-  ECO stage (`TILE_ECO = 1`) estimates -8.0 ps, but its third version routed
-  and extracted to -149.9 ps setup and -4.2 ps hold (run T7E3), so it stays
-  off (runs/tile_back_end.rst);
+- tile setup at SS misses on half-cycle paths (-55.9 ps over 59 endpoints,
+  -5.3 ps at five outputs). The routed ECO's first three versions estimated
+  the nets they changed with wire-load models (no estimate source was set
+  over the extracted SPEF), so ECO3 estimated -8.0 ps and extracted to
+  -149.9 ps; the stage now estimates changed nets from the placement and
+  keeps the SPEF for the rest. Its fourth version (T7E4) estimated -8.2 ps
+  setup and +5.0 ps hold and was still rerouting when this commit was
+  written, so `TILE_ECO` stays 0 (runs/tile_back_end.rst);
 - 15 tile pins exceed the 320 ps slew limit at SS by up to 16 ps (ALU operand nets);
-- the top is routed once (run P7, on the tile's clock-tree views) with one
-  router marker, at -116.1 ps setup and -11.5 ps hold before any ECO; its
-  last markers gathered in one 20 x 10 um spot where the dispatch logic
-  meets the ready table. Its wires use the tiles' edge strips (next point),
-  so it must be routed again on the corrected abstracts, then repaired by
-  the routed ECO, signed off, and given flat timing, power, IR, DRC and its
-  scan-shift and four-state runs;
-- global route leaves 1,661 tracks of overflow in gcell columns over the
-  south tiles beside M7 straps; 50 rounds (2,948) and blocking M2 to M6 over
-  the tiles (2,229) did not remove it;
-- the tile views that P7 was built on obstructed M1 to M6 only from the
-  tile's core edge, 0.5 um further in than the routed tile's wires, and P7's
-  route put thousands of wire segments in those strips; the abstracts now
-  obstruct the whole outline (commit 3c05f84);
-- flat timing of P7 with T7 misses hold by 38.9 ps at FF and 62.3 ps at SS,
-  29 to 52 ps worse than either level alone; the paths are not yet read;
+- the top has no hand-off route yet. P7's route used the tiles' edge strips;
+  P8, on the routed views and the corrected abstracts, was in detailed
+  route with 1,371 markers, most in a 20 x 20 um spot at x = 280 to 300 um,
+  y = 140 to 160 um, which holds 947 of the dispatch logic's cells and 113
+  BUFx12 and BUFx24 drivers at 43% cell area; padding the dispatch cells by
+  one site improved setup at global route (-40.5 ps against -98.1 ps) but
+  did not thin that spot. The top then needs its routed ECO, sign-off, flat
+  timing, DRC and its scan-shift and four-state runs;
+- global route leaves 1,545 tracks of overflow (P8), at the die's south edge
+  and in gcell columns over the south tiles, all on register-file nets;
+  50 rounds (2,948) and blocking M2 to M6 over the tiles (2,229) did not
+  remove it on P7;
+- top IR drop: sign-off read 2.50% on VDD on P7 with one feed point at the
+  centre of each of a pad's two straps; the flow now feeds five points
+  across each pad, which read 1.68% in the same solver on P7, but sign-off
+  has not yet measured a top with it;
+- flat timing of P7 with T7 misses hold by 38.9 ps at FF and 62.3 ps at SS:
+  the top's registers were clocked about 70 ps after the tiles', since P7's
+  tree was balanced to the clock-tree views; P8 is built on the routed views;
 - the sustained workload gives 3.895 ops per cycle, short of 4.0;
 - one of the top's 30 mutants survives the block bench (the mutant bars
   are met): bit 25 of an issue counter held at 0, which the bench's runs
