@@ -25,6 +25,7 @@ P5     top     9015426      global route    -41.8     -74.4      -25.2 FF  808  
 P6     top     9015426      global route    -39.0     -449.9     -3.6 FF   711        \-        \-       125,257
 T7E3   tile    9015426      routed ECO      -149.9    -4,270.2   -4.2 FF   0          0         44,250   9,185
 P7     top     9015426      routed, final   -116.1    -16,046.2  -11.5 FF  1,661      1         32,727   125,257
+T7E4   tile    9015426      routed ECO      -23.8     -416.5     -1.2 FF   0          0         \-        9,185
 P8     top     9015426      global route    -40.5     -228.4     +4.1 FF   1,545      \-        32,498   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
@@ -246,3 +247,10 @@ holds 947 of the dispatch logic's cells and 113 BUFx12 and BUFx24 drivers
 at 43% cell area (read on the global-route database), so the spot is one of
 wire convergence where the ready bits meet the dispatch slots' lookups,
 not of cell density.
+
+T7E4 is the fourth version of the tile's routed ECO on T7 (commit e9e0dff),
+the first whose changed nets are estimated from the placement rather than by
+wire-load models. It routed to no marker and extracted to -23.8 ps setup at
+SS and -1.2 ps hold at FF (record ``tile_back_end.rst``). P8's detailed route
+stood at 1,045 markers after 17 passes (4 h 10 min) when this record was
+written, so P8 has no routed database.

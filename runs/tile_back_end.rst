@@ -210,8 +210,24 @@ Repaired                                    -8.2 ps     +5.0 ps
 Repair changed 292 cells; their 583 nets and 1,261 nets of their neighbours
 lost their wires. On four threads the router went from 24,643 violations
 over 7,284, 6,221, 909, 362 and 360 to 244 in its first seven passes
-(about two hours).
-It had not finished when this record was written.
+(about two hours), and to none after 23 passes, in 2 h 45 min. Extracted,
+the final database (``make tile-final TILE_ECO=1``) gave:
+
+==================================  ==========  =========  =========  =========
+T7E4, final database                Setup SS    Hold FF    Setup FF   Hold SS
+==================================  ==========  =========  =========  =========
+Estimated after repair              -8.2 ps     +5.0 ps    \-         \-
+Routed and extracted                -23.8 ps    -1.2 ps    +80.5 ps   +15.6 ps
+==================================  ==========  =========  =========  =========
+
+This is the first routed ECO that leaves the tile better than its detailed
+route: setup at SS from -55.9 ps to -23.8 ps (TNS -416.5 ps), the worst
+endpoints now the ALU's low-half carry registers (``carry_lo_q[23]`` to
+``[29]``), but hold at FF falls from +6.8 ps to -1.2 ps at one dispatch
+immediate register (``g_slot[1].imm_r[22]``, TNS -1.3 ps). Estimate and
+extracted result still differ by 15.6 ps in setup and 6.2 ps in hold.
+``TILE_ECO`` stays 0 until the ECO's result meets hold; T7E4 has had no
+``signoff run``, views or flat timing.
 
 Own checks on the final tile
 ============================

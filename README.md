@@ -20,9 +20,9 @@ without the routed ECO; that route used strips at the tiles' edges that the
 routed tile uses, so it is not a hand-off route. Run P8 builds the top again
 on the routed tile's views with abstracts that obstruct the whole outline:
 -40.5 ps setup and +4.1 ps hold at global route after repair, 1,545 tracks
-of overflow, and its detailed route stood at 1,371 markers after 13 passes
-(3 h) when this commit was written, most of them in the spine's centre
-where the dispatch nets meet the ready table. `ENTRIES` is 12,
+of overflow, and its detailed route stood at 1,045 markers after 17 passes
+(4 h 10 min) when this commit was written, most of them in the spine's
+centre where the dispatch nets meet the ready table. `ENTRIES` is 12,
 the value in the allowed range of 12 to 20 nearest the 26,000-cell estimate.
 
 RTL freeze is declared at commit 9015426. The RTL and testbench have not
@@ -43,7 +43,7 @@ commit dc7aae3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO estimated -8.0 ps but routed to -149.9 ps and is not used; top -116.1 ps routed on the tile's clock-tree views, before any ECO (-35.9 ps at global route); P8 on the routed views -40.5 ps at global route, not yet routed | T7, T7E3, P7, P8 |
+| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO's fourth version routed to -23.8 ps (hold -1.2 ps), not yet used; top -116.1 ps routed on the tile's clock-tree views, before any ECO (-35.9 ps at global route); P8 on the routed views -40.5 ps at global route, not yet routed | T7, T7E4, P7, P8 |
 | Hold at FF | >= 0 | tile +6.8 ps; every sign-off hold item passes; top -11.5 ps routed, before any ECO; P8 +4.1 ps at global route | T7, P7, P8 |
 | Sustained ops per cycle | >= 4.0 | 3.895 at 12 entries (3.935 at 16), **missed** | bench `workload` |
 | Peak grants in one cycle | >= 8 | 8 | bench `burst` |
@@ -79,12 +79,13 @@ Open, each with its figure in signoff/pending or runs/:
   over the extracted SPEF), so ECO3 estimated -8.0 ps and extracted to
   -149.9 ps; the stage now estimates changed nets from the placement and
   keeps the SPEF for the rest. Its fourth version (T7E4) estimated -8.2 ps
-  setup and +5.0 ps hold and was still rerouting when this commit was
-  written, so `TILE_ECO` stays 0 (runs/tile_back_end.rst);
+  setup and +5.0 ps hold, routed to no marker and extracted to -23.8 ps
+  setup at SS and -1.2 ps hold at FF (one register); `TILE_ECO` stays 0
+  until it meets hold (runs/tile_back_end.rst);
 - 15 tile pins exceed the 320 ps slew limit at SS by up to 16 ps (ALU operand nets);
 - the top has no hand-off route yet. P7's route used the tiles' edge strips;
   P8, on the routed views and the corrected abstracts, was in detailed
-  route with 1,371 markers, most in a 20 x 20 um spot at x = 280 to 300 um,
+  route with 1,045 markers after 17 passes, most in a 20 x 20 um spot at x = 280 to 300 um,
   y = 140 to 160 um, which holds 947 of the dispatch logic's cells and 113
   BUFx12 and BUFx24 drivers at 43% cell area; padding the dispatch cells by
   one site improved setup at global route (-40.5 ps against -98.1 ps) but
@@ -133,7 +134,10 @@ bench. On a clean clone of commit 7247412 with an empty HOME, CI's layout
 steps (`tile-place`, `tile-check`, `tile-abstract`, and `top-synth`,
 `top-place` and `top-check` on the placed tile's views) passed, with the
 floorplan check at 12 of 12, and `scripts/counters_unit.sh` passed (RTL
-passes, its bit-25 mutant fails). The whole CI run was not repeated on them.
+passes, its bit-25 mutant fails). On a clean clone of commit e9e0dff with
+an empty HOME, the same layout steps and the top's `--early` run passed again
+(floorplan checks 9 of 9 and 12 of 12), with the dispatch padding and the new
+feed points. The whole CI run was not repeated on them.
 
 Other targets: `make tile-place`, `tile-cts`, `tile-cts-views` (the views
 that the top's back end is built on), `tile-route`, `tile-final`,
