@@ -248,6 +248,20 @@ at 43% cell area (read on the global-route database), so the spot is one of
 wire convergence where the ready bits meet the dispatch slots' lookups,
 not of cell density.
 
+The spot's cells were then counted by kind on P8's global-route database
+(x = 280 to 300 um, y = 135 to 155 um, taps and fill left out): 819 cells
+of the dispatch logic (96.8 um2), 198 of the ready table (25.2 um2) and 232
+buffers (49.3 um2). Of the buffers, 115 (31.5 um2, mostly BUFx12 inserted
+for wire length) drive nets between tiles: 63 of them carry the tiles'
+result buses to the other tiles' ``remote_data`` inputs, such as
+``g_tile[0].remote_data[320]`` from tile 6's ``result_data[0]``, whose
+buffers stand at x = 287 um and x = 328 um. Every tile pin lies on the
+tile's spine edge, and the spot lies over tile column 2 (tiles 2 and 6,
+from x = 250.6 um), between its result outputs (x = 268 to 272 um) and its
+dispatch inputs (x = 290 to 320 um) and remote inputs (x = 332 to 365 um).
+So the spot is where the result buses, the dispatch bus and the ready
+lookup cross, and a quarter of its area is the repair's wire buffers.
+
 T7E4 is the fourth version of the tile's routed ECO on T7 (commit e9e0dff),
 the first whose changed nets are estimated from the placement rather than by
 wire-load models. It routed to no marker and extracted to -23.8 ps setup at

@@ -138,9 +138,19 @@ export ROUTE_ADJUSTMENT       = 0.25
 export ROUTE_ADJUSTMENT_UPPER = 0.05
 export GRT_ITERATIONS         = 5
 export ROUTE_THREADS          = 10
+# Passes of the detailed route. P8's route on ten threads went from
+# 98,140 markers to 1,371 in 13 passes (2 h 37 min); its later passes
+# took 27 to 41 min each on one spot where the ready table's outputs
+# meet the dispatch lookup and the wire buffers of the tiles' result
+# nets, and lowered the count by 5 to 12 % a pass. The route stops
+# after 13 passes so that its database is written; the markers left
+# stand in the route's report.
+export DETAIL_ROUTE_ITERATIONS = 13
 # The routed ECO repairs timing on extracted wires and routes its
-# changes again; TOP_ECO=0 on make's command line leaves it out.
-export TOP_ECO                = 1
+# changes again. It has not yet run on a routed top, and its route
+# would also take on the markers that the bounded route leaves, so
+# TOP_ECO=1 on make's command line puts it in.
+export TOP_ECO                = 0
 # Each Vt flavour has its own implant, so fill comes in all three: the
 # clock gate and the port drivers are RVT (DPL-0050 without RVT fill).
 export TOP_FILL_CELLS         = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

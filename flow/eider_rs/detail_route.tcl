@@ -7,6 +7,7 @@ read_db $::env(STAGE_INPUT)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 detailed_route \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -output_drc $::env(STAGE_REPORTS)/5_2_route_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1
