@@ -27,6 +27,9 @@ T7E3   tile    9015426      routed ECO      -149.9    -4,270.2   -4.2 FF   0    
 P7     top     9015426      routed, final   -116.1    -16,046.2  -11.5 FF  1,661      1         32,727   125,257
 T7E4   tile    9015426      routed ECO      -23.8     -416.5     -1.2 FF   0          0         \-        9,185
 P8     top     9015426      global route    -40.5     -228.4     +4.1 FF   1,545      \-        32,498   125,257
+P8     top     9015426      routed, final   -130.7    -18,230.2  -11.0 FF  1,545      1,303     32,498   125,257
+T7E5   tile    9015426      routed ECO      -8.2 est  -25.9 est  +7.9 est  0          9,139     \-        9,185
+P9     top     9015426      global route    -74.5     -773.3     -2.1 FF   1,484      \-        32,367   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -268,3 +271,75 @@ wire-load models. It routed to no marker and extracted to -23.8 ps setup at
 SS and -1.2 ps hold at FF (record ``tile_back_end.rst``). P8's detailed route
 stood at 1,045 markers after 17 passes (4 h 10 min) when this record was
 written, so P8 has no routed database.
+
+P8's route was then run again from its global-route database on ten threads
+with its last pass set to 13 (flow of commit ed58e3e), so that its
+database is written. It repeated the markers of the first route pass for
+pass (98,140 after the first, 1,371 after the thirteenth) and ended after
+the fourteenth with 1,303 (3 h 23 min). Of these, 1,017 lie in
+x = 270 to 310 um, y = 130 to 170 um, 705 of them in the 10 x 10 um spot at
+x = 285 to 295 um, y = 140 to 150 um, and 108 at the die's south edge
+(y < 10 um) at x = 120 to 130 um, the channel between tiles 0 and 1, on
+register-file nets. By kind: 567 end-of-line keep-outs, 375 shorts, 140
+metal spacings, 128 end-of-line spacings, 77 cut spacings and 16 cut
+shorts; by layer 508 on M2, 318 on M3, 235 on M4 and 110 on M5. Its final
+database, written without the routed ECO (``TOP_ECO = 0``, now the
+default), reads -130.7 ps setup at SS (TNS -18,230.2 ps) and -11.0 ps hold
+at FF in function mode, and -11.0 ps hold at FF in shift mode (flow's own
+report, ``runs/excerpts/top_p8_final.txt``). The worst setup endpoints are
+the tiles' ``disp_src_mask`` and ``disp_src_ready`` inputs, which the ready
+lookup in the spot drives: -40.5 ps at global route became -130.7 ps on
+the detailed route's wires around the spot. The worst hold endpoints are
+the dispatch registers behind the ``rn_disp_*`` inputs. The ports
+``rf_wr_data`` exceed the 320 ps slew limit at SS by up to 153 ps: each is
+driven from its buffer in the spine over about 85 um of M7 to the die edge.
+The routed picture is ``runs/pictures/top_routed_p8.png``.
+
+T7E5 is the tile's routed ECO on T7 with a hold margin of 12 ps instead of
+5 ps (T7E4's worst hold read 6.2 ps lower extracted than estimated). Its
+repair estimated -8.2 ps setup and +7.9 ps hold, but inserted 760 hold
+buffers, so 841 cells changed and 1,670 nets and 3,351 of their neighbours
+were routed again (583 and 1,261 in T7E4). Its route's markers went from
+35,917 after the first pass (24,643 in T7E4) to 15,233, 14,552 and 9,139
+after the fourth, at about an hour a pass beside P8's route, and it was
+stopped there, since it could not finish within the session; T7E5 has no
+routed database. A hold repair on T7E4's routed result, which changes only
+the few cells that miss, is the next step.
+
+P9 is P8 with every repair buffer padded by two sites a side when it is
+legalized (``BUFFER_PADDING = 2``, flow of this record's commit, from P8's
+scan-stitched placement), taken to global route to judge whether the spot
+thins. It reads -74.5 ps setup (TNS -773.3 ps) and -2.1 ps hold at global
+route, with 1,484 tracks over, against P8's -40.5 ps, +4.1 ps and 1,545.
+The spot's cells, counted as for P8, are the same within two cells of each
+kind (818 dispatch, 197 ready-table, 63 wire buffers on result nets): the
+padding moves buffers by a few sites at legalization, not out of the
+crossing where the repair puts them. So ``BUFFER_PADDING`` stays 0 and P9
+was not routed.
+
+P8's final database was signed off in three ``--only`` runs side by side,
+which together cover every check. Layout and timing: size, structure,
+equiv, rtl, crossings, placement, grid, power (118.5 mW on the workload at
+TT), macros, parasitics, corners, clocks, exceptions, constrained and sdc
+pass; ir passes on its items, VDD 1.6149 % (11.3 mV) and VSS 1.385 %
+(9.7 mV), and failed only because its pending row was still listed, which
+is now removed; routing fails (the 1,303 markers as rule violations, and
+321 shorts), electrical fails (305 pins over the slew limit at SS, worst
+the ``rf_wr_data`` ports at 473 ps, and five ``rf_rd_data`` ports with no
+buffer), and slack stays open under its pending row (setup -130.7 ps at SS,
+hold -11.6 ps at FF, -11.7 ps at SS, -6.1 ps at TT). Decks: lvs fails on 90
+shorts. Flat timing of P8 with T7 (own check): function setup -115.9 ps at
+SS, hold -34.2 ps at FF and -47.8 ps at SS; through a tile's pins hold reads
++9.3 ps at FF and +27.0 ps at SS, where P7 read -16.4 ps. The worst flat
+hold runs from ``rn_disp_imm[96]``, whose budget counts from the flat mean
+arrival (221.5 ps at FF), to a dispatch register clocked at 308.0 ps. The
+top's scan shift (28,526 flops in 7 chains) and four-state runs pass on P8.
+
+The IR map of P8's VDD net, ``runs/pictures/top_ir_vdd_p8.png``, is drawn
+by ``scripts/ir_map.py`` from the voltage file of sign-off's ir check
+(``build/signoff/eider_rs_p9_layout/ir/VDD.voltage.csv``, nominal 0.7 V,
+1 um bins, blue for no drop to red for the worst, 11.30 mV, black where no
+cell terminal lies, north up). The spine's supply is coolest under the bump
+pads and warmest along its first rows next to the tiles, at x = 178 um the
+worst, between pads.
+

@@ -33,9 +33,31 @@ foreach {cell pin} [list TIELOx1_ASAP7_75t_$vt L TIEHIx1_ASAP7_75t_$vt H] {
     repair_tie_fanout $library/$cell/$pin
 }
 
+# Repair buffers stand apart by BUFFER_PADDING sites a side when they
+# are legalized. In P8 the wire buffers of the tiles' result buses took
+# a quarter of the cell area in the spot where its detailed route left
+# most of its markers (runs/runs.rst).
+proc pad_repair_buffers {} {
+    if {$::env(BUFFER_PADDING) == 0} {
+        return
+    }
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^(input|output|scan_input|scan_output|port_output)} [$inst getName]]} {
+            lappend padded [$inst getName]
+        }
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances [lmap name $padded {sta::find_instance $name}] \
+            -left $::env(BUFFER_PADDING) -right $::env(BUFFER_PADDING)
+    }
+    puts "Repair buffers padded: [llength $padded]"
+}
+
 # ========================= Repair ==================================
 estimate_parasitics -placement
 repair_design
+pad_repair_buffers
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -47,6 +69,7 @@ report_worst_slack -max
 # margin here, where repair is quick. Buffers are never removed, so
 # that the port buffers stay.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PLACED_SETUP_MARGIN) -skip_buffer_removal
+pad_repair_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -184,6 +207,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 repair_design
+pad_repair_buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

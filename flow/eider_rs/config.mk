@@ -115,6 +115,9 @@ export SCAN_SYNC_PORTS  = rst_n s_axi_aresetn
 # Setup margin of the repair on legal positions, before the tree (in
 # ps), for the tile inputs' loss to the tree (buffers.tcl)
 export PLACED_SETUP_MARGIN = 100
+# Sites on each side of every repair buffer when it is legalized
+# (buffers.tcl); 0 leaves them unpadded, as in P8.
+export BUFFER_PADDING      = 0
 
 # ========================= Clock trees and repair ==================
 # Both corners are loaded: setup binds at SS, hold at FF. The trees
@@ -138,13 +141,13 @@ export ROUTE_ADJUSTMENT       = 0.25
 export ROUTE_ADJUSTMENT_UPPER = 0.05
 export GRT_ITERATIONS         = 5
 export ROUTE_THREADS          = 10
-# Passes of the detailed route. P8's route on ten threads went from
-# 98,140 markers to 1,371 in 13 passes (2 h 37 min); its later passes
-# took 27 to 41 min each on one spot where the ready table's outputs
-# meet the dispatch lookup and the wire buffers of the tiles' result
-# nets, and lowered the count by 5 to 12 % a pass. The route stops
-# after 13 passes so that its database is written; the markers left
-# stand in the route's report.
+# Last pass of the detailed route, counted from 0 (so 14 passes). P8's
+# route on ten threads went from 98,140 markers to 1,371 in 13 passes
+# (2 h 37 min); its later passes took 27 to 41 min each on one spot
+# where the ready table's outputs meet the dispatch lookup and the wire
+# buffers of the tiles' result nets, and lowered the count by 5 to 12 %
+# a pass. The route stops there so that its database is written; the
+# markers left stand in the route's report.
 export DETAIL_ROUTE_ITERATIONS = 13
 # The routed ECO repairs timing on extracted wires and routes its
 # changes again. It has not yet run on a routed top, and its route

@@ -10,20 +10,21 @@ cycle), and issues the oldest ready op of each tile into that tile's two-phase
 
 ![Placed top level of run P6: tiles 0-3 south (R0), 4-7 north (MX), 83.7 um spine between](runs/pictures/top_placed.png)
 
-![Routed top level of run P7 (not a hand-off route: its wires use the tiles' edge strips): M7 over the south tiles carries the register-file wires to the spine](runs/pictures/top_routed_p7.png)
+![Routed top level of run P8 (detailed route stopped after 14 passes with 1,303 markers): tiles 0-3 south, 4-7 north, the 83.7 um spine between; M7 over the tiles carries the register-file wires to the spine](runs/pictures/top_routed_p8.png)
 
-The design is **not signed off**. The tile is routed with GDS and views and
-has had a full `signoff run` in both modes, with setup and slew open.
-The top was routed once (run P7, on the 83.7 um spine of doc/floorplan.rst,
-section 7), to one router marker, at -116.1 ps setup and -11.5 ps hold
-without the routed ECO; that route used strips at the tiles' edges that the
-routed tile uses, so it is not a hand-off route. Run P8 builds the top again
-on the routed tile's views with abstracts that obstruct the whole outline:
--40.5 ps setup and +4.1 ps hold at global route after repair, 1,545 tracks
-of overflow, and its detailed route stood at 1,045 markers after 17 passes
-(4 h 10 min) when this commit was written, most of them in the spine's
-centre where the dispatch nets meet the ready table. `ENTRIES` is 12,
-the value in the allowed range of 12 to 20 nearest the 26,000-cell estimate.
+The design is **not signed off**. Both levels are routed, with a final
+database and GDS, and `signoff run` has run on both in both modes.
+The tile is routed with GDS and views and has had a full `signoff run`,
+with setup and slew open (run T7). The top (run P8, on the routed tile's
+views) is routed with a detailed route that stops after 14 passes, with
+1,303 router markers left, most of them in one spot in the spine's centre
+where the ready lookup, the dispatch bus and the tiles' result buses cross.
+Its final database, written without the routed ECO, has had every sign-off
+check run on it (in three `--only` runs side by side): IR drop, power,
+logic, constraint, clock, placement, grid and macro checks pass; slack,
+electrical and LVS fail (90 shorts) and stand in signoff/pending.
+`ENTRIES` is 12, the value in the allowed range of 12 to 20 nearest the
+26,000-cell estimate.
 
 RTL freeze is declared at commit 9015426. The RTL and testbench have not
 changed since, and coverage runs in CI.
@@ -35,16 +36,19 @@ The tile's sign-off figures come from `signoff run` on the routed tile of run
 T7 (RTL of commit 9015426), rebuilt from a clean build folder by the flow of
 commit 39a3d40, which repeated every stage figure of the first T7, and built
 a third time by the flow of commit 938e77d with the same stage figures. The
-top's routed figures come from run P7, the flow of commit 938e77d (its final stage
-with the RVT fill of commit 3c05f84, `make top-final TOP_ECO=0`), and its
-global-route figures from run P8, the flow of commit 9e85c43. Bench
+top's figures come from run P8: placed and routed globally by the flow of
+commit 9e85c43, its detailed route and final database by the flow of
+commit ed58e3e (same placement and global route; the route stopped after 14
+passes), with `signoff run` on it in three `--only` runs side by side that
+together cover every check (layout and timing; drc and lvs; function).
+Earlier top figures name run P7 (flow of commit 938e77d). Bench
 figures come from `signoff run --only lock,design,bench` on the tree of
 commit dc7aae3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO's fourth version routed to -23.8 ps (hold -1.2 ps), not yet used; top -116.1 ps routed on the tile's clock-tree views, before any ECO (-35.9 ps at global route); P8 on the routed views -40.5 ps at global route, not yet routed | T7, T7E4, P7, P8 |
-| Hold at FF | >= 0 | tile +6.8 ps; every sign-off hold item passes; top -11.5 ps routed, before any ECO; P8 +4.1 ps at global route | T7, P7, P8 |
+| Core clock, SS 0.63 V 100 C | 1176 ps | tile -55.9 ps at SS (59 endpoints, ALU carry and select-request half-cycle paths) and -5.3 ps on five `grant_mask` outputs, **missed**; the routed ECO's fourth version routed to -23.8 ps (hold -1.2 ps), not yet used; top -130.7 ps routed (TNS -18,230.2 ps, 524 endpoints, the tiles' `disp_src_mask` and `disp_src_ready` inputs behind the ready lookup), before any routed ECO, **missed** (-40.5 ps at global route) | T7, T7E4, P8 |
+| Hold at FF | >= 0 | tile +6.8 ps; every sign-off hold item passes; top -11.6 ps at FF, -11.7 ps at SS, -6.1 ps at TT (sign-off), on dispatch registers behind the `rn_disp_*` inputs, **missed** | T7, P8 |
 | Sustained ops per cycle | >= 4.0 | 3.895 at 12 entries (3.935 at 16), **missed** | bench `workload` |
 | Peak grants in one cycle | >= 8 | 8 | bench `burst` |
 | Ready op, presentation to grant | <= 5 cycles | 4 | bench `latency` |
@@ -55,11 +59,11 @@ commit dc7aae3.
 | Tile routing, DRC, LVS | clean | 0 router markers; sign-off routing and LVS pass, DRC 0 violations (deck on 36 of 108 windows; 22,624 markers in the 13 rules that stock blocks break too) | T7 |
 | Static IR drop, tile | 0.4% | 0.21% (1.45 mV on VDD, 1.44 mV on VSS) at 9.18 mW, fed at the 315 M7 landing points of each net | T7 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack and electrical open (pending); repeated on the third build | T7 |
-| Top sign-off | SIGNOFF PASS | not reached. Checks run on P7: lock, size, design, placement, grid, structure, power, equiv, rtl, gatesim, crossings, sdc, constrained, exceptions and clocks pass; ir fails (VDD 2.50%); macros fails (P7 was built with the clock-tree views' LEF); routing, drc, lvs, slack and electrical not run | P7 |
+| Top sign-off | SIGNOFF PASS | not reached. On P8: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, clocks, exceptions, constrained, sdc and ir pass (ir failed only on its own pending row, since removed); routing (1,303 rule violations, 321 shorts), electrical (305 pins over slew at SS) and lvs (90 shorts) fail; slack open; function and drc: see below | P8 |
 | Tile scan and four-state | chains flush, no unknown control output | 4 chains of 831-832 flops pass; four-state passes | T7 |
-| Top scan and four-state | chains flush, no unknown control output | 28,526 flops in 7 chains, all pass; four-state passes | P7 |
-| Flat timing (own check) | met | func SS setup -133.3 ps, FF hold -38.9 ps; the hold paths show the top's registers clocked about 70 ps after the tiles', P7's tree having been balanced to the clock-tree views | P7 + T7 |
-| Top routing, IR, DRC | clean, 2.0% | P7 routed with 1 router marker, but with wires in the tiles' edge strips (not a hand-off route); P8's global route left 1,545 tracks over (register-file wires at the south edge and over the south tiles); IR on P7 2.50% on VDD with feed points at pad centres, **missed** (1.68% in the same solver fed across each pad, as the flow now feeds it; not a sign-off figure); DRC not yet read | P7, P8 |
+| Top scan and four-state | chains flush, no unknown control output | 28,526 flops in 7 chains, all pass; four-state passes | P8 |
+| Flat timing (own check) | met | func SS setup -115.9 ps, FF hold -34.2 ps, SS hold -47.8 ps, **missed**; paths through a tile's pins: hold +9.3 ps at FF and +27.0 ps at SS (P7: -16.4 ps), so the tiles and the top's registers now meet at the boundary; the worst flat hold runs from an input port to a dispatch register that the top's tree clocks 87 ps after the flat mean arrival | P8 + T7 |
+| Top routing, IR, DRC | clean, 2.0% | 1,303 router markers after 14 passes, 1,017 of them in one 40 x 40 um spot in the spine's centre, **missed**; IR drop 1.61% on VDD (11.3 mV), 1.38% on VSS at 118.5 mW, fed at five points across each bump pad, passes; DRC: see below | P8 |
 
 ## What is closed and open
 
@@ -83,25 +87,31 @@ Open, each with its figure in signoff/pending or runs/:
   setup at SS and -1.2 ps hold at FF (one register); `TILE_ECO` stays 0
   until it meets hold (runs/tile_back_end.rst);
 - 15 tile pins exceed the 320 ps slew limit at SS by up to 16 ps (ALU operand nets);
-- the top has no hand-off route yet. P7's route used the tiles' edge strips;
-  P8, on the routed views and the corrected abstracts, was in detailed
-  route with 1,045 markers after 17 passes, most in a 20 x 20 um spot at x = 280 to 300 um,
-  y = 140 to 160 um, which holds 947 of the dispatch logic's cells and 113
-  BUFx12 and BUFx24 drivers at 43% cell area; padding the dispatch cells by
-  one site improved setup at global route (-40.5 ps against -98.1 ps) but
-  did not thin that spot. The top then needs its routed ECO, sign-off, flat
-  timing, DRC and its scan-shift and four-state runs;
+- the top's detailed route (P8) stops after 14 passes with 1,303 markers,
+  which sign-off reads as 1,303 rule violations and 321 shorts (LVS: 90
+  shorts). 1,017 of them lie in x = 270 to 310 um, y = 130 to 170 um, where
+  the ready lookup, the dispatch bus and the tiles' result buses cross over
+  tile column 2; a quarter of that spot's cell area is the repair's wire
+  buffers on the tiles' result nets. Padding the dispatch cells by one site
+  (P8) and every repair buffer by two sites (P9, at global route: -74.5 ps
+  against P8's -40.5 ps, the spot's cells unchanged) did not thin it. Next:
+  move the result buses' buffers or the lookup out of that crossing;
+- top setup misses by 130.7 ps at SS on the routed wires (-40.5 ps at global
+  route), on the ready lookup's outputs to the tiles; top hold by 11.6 ps
+  at FF on dispatch registers behind the rename inputs. The routed ECO has
+  not yet run on a routed top (`TOP_ECO` is 0);
+- 305 top pins exceed the 320 ps slew limit at SS, worst the `rf_wr_data`
+  ports (473 ps), driven from the spine over about 85 um of M7 each; five
+  `rf_rd_data` ports meet logic without a buffer;
 - global route leaves 1,545 tracks of overflow (P8), at the die's south edge
   and in gcell columns over the south tiles, all on register-file nets;
   50 rounds (2,948) and blocking M2 to M6 over the tiles (2,229) did not
   remove it on P7;
-- top IR drop: sign-off read 2.50% on VDD on P7 with one feed point at the
-  centre of each of a pad's two straps; the flow now feeds five points
-  across each pad, which read 1.68% in the same solver on P7, but sign-off
-  has not yet measured a top with it;
-- flat timing of P7 with T7 misses hold by 38.9 ps at FF and 62.3 ps at SS:
-  the top's registers were clocked about 70 ps after the tiles', since P7's
-  tree was balanced to the clock-tree views; P8 is built on the routed views;
+- flat timing of P8 with T7 misses setup by 115.9 ps at SS and hold by
+  34.2 ps at FF and 47.8 ps at SS, on paths inside the top (input ports to
+  dispatch registers); through the tiles' pins hold now passes;
+- the tile's routed ECO with a 12 ps hold margin (T7E5) changed 841 cells
+  and could not route within the session; it was stopped after four passes;
 - the sustained workload gives 3.895 ops per cycle, short of 4.0;
 - one of the top's 30 mutants survives the block bench (the mutant bars
   are met): bit 25 of an issue counter held at 0, which the bench's runs
