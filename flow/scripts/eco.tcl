@@ -313,7 +313,9 @@ proc clear_around {iterm} {
             $pin connect $net
         }
     }
-    global_route -end_incremental
+    # Without a report file named, the router wrote its congestion
+    # report under an unreadable name in the working folder.
+    global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_access_congestion.rpt
     return [dict size $nets]
 }
 
