@@ -302,7 +302,7 @@ buffers, so 841 cells changed and 1,670 nets and 3,351 of their neighbours
 were routed again (583 and 1,261 in T7E4). Its route's markers went from
 35,917 after the first pass (24,643 in T7E4) to 15,233, 14,552 and 9,139
 after the fourth, at about an hour a pass beside P8's route, and it was
-stopped there, since it could not finish within the session; T7E5 has no
+stopped there, too slow to finish in the time available; T7E5 has no
 routed database. A hold repair on T7E4's routed result, which changes only
 the few cells that miss, is the next step.
 
@@ -334,6 +334,17 @@ SS, hold -34.2 ps at FF and -47.8 ps at SS; through a tile's pins hold reads
 hold runs from ``rn_disp_imm[96]``, whose budget counts from the flat mean
 arrival (221.5 ps at FF), to a dispatch register clocked at 308.0 ps. The
 top's scan shift (28,526 flops in 7 chains) and four-state runs pass on P8.
+Decks: the first run on two cores was stopped after 82 of the deck's 260
+windows, too slow to finish in the time available, and drc and
+lvs ran again on eight cores (41 min): drc fails with 118 markers in 9 rules
+(M4.AUX.3 6, M4.S.1 8, M4.S.2 38, M5.AUX.3 36, M5.S.2 14, M7.S.2 2, V4 10,
+V5 3, V6 1), all at x = 282 to 295 um, y = 137 to 153 um but two at
+x = 353 um, on 260 of the die's 1,300 windows; lvs fails on 90 shorts.
+Function: lock, design, bench (16 of 16), coverage, mutants and gatesim
+(24 of 24, on the synthesized and the final netlist) pass; goals stays open
+on the sustained workload and levels on the tile's OPEN verdict; record
+fails, since runs/signoff.csv has no row for the top, which only a whole
+run with ``--record`` writes.
 
 The IR map of P8's VDD net, ``runs/pictures/top_ir_vdd_p8.png``, is drawn
 by ``scripts/ir_map.py`` from the voltage file of sign-off's ir check
@@ -342,4 +353,17 @@ by ``scripts/ir_map.py`` from the voltage file of sign-off's ir check
 cell terminal lies, north up). The spine's supply is coolest under the bump
 pads and warmest along its first rows next to the tiles, at x = 178 um the
 worst, between pads.
+
+The routed ECO's repair was tried on P8 outside the flow, to see what it
+could gain before its route: the first part of ``flow/eider_rs/eco.tcl``
+(to its legalization) ran on P8's final database with its extracted SPEF.
+It read the same -130.7 ps and -11.0 ps as sign-off. The electrical
+repair added 405 buffers and resized 90 cells. The setup repair estimated
+-143.8 ps, moving to -46.3 ps over 22 endpoints (TNS -394.4 ps), with 318
+buffers, 1,109 resized cells (805 of them Vt swaps) and one clone. The hold
+repair reached +10.0 ps with 10 buffers. Its legalization then failed
+(DPL-0036), because the final database's fill leaves no free site; the
+stage itself starts from the detailed route's database, which has no
+fill. These are estimates on the global route's wires for the changed nets
+and are not sign-off figures.
 

@@ -21,8 +21,9 @@ views) is routed with a detailed route that stops after 14 passes, with
 where the ready lookup, the dispatch bus and the tiles' result buses cross.
 Its final database, written without the routed ECO, has had every sign-off
 check run on it (in three `--only` runs side by side): IR drop, power,
-logic, constraint, clock, placement, grid and macro checks pass; slack,
-electrical and LVS fail (90 shorts) and stand in signoff/pending.
+function, logic, constraint, clock, placement, grid and macro checks pass;
+slack, routing, electrical, DRC (118 markers), LVS (90 shorts) and the
+figure record fail or stay open and stand in signoff/pending.
 `ENTRIES` is 12, the value in the allowed range of 12 to 20 nearest the
 26,000-cell estimate.
 
@@ -52,18 +53,18 @@ commit dc7aae3.
 | Sustained ops per cycle | >= 4.0 | 3.895 at 12 entries (3.935 at 16), **missed** | bench `workload` |
 | Peak grants in one cycle | >= 8 | 8 | bench `burst` |
 | Ready op, presentation to grant | <= 5 cycles | 4 | bench `latency` |
-| SLVT share of cells | <= 32% | 28.6% tile routed | T7 |
+| SLVT share of cells | <= 32% | 28.6% tile routed; top 12.6% routed | T7, P8 |
 | Tile utilization at start | 52% | 53.0% in a 113.4 x 81.0 um core | T7 |
 | Cells per tile | about 26,000 | 38,116 placed, 43,994 routed, ENTRIES = 12 | T7 |
 | Channels between tiles | <= 10 um | 8.64 um; die 492.480 x 254.340 um | P6, P7 |
 | Tile routing, DRC, LVS | clean | 0 router markers; sign-off routing and LVS pass, DRC 0 violations (deck on 36 of 108 windows; 22,624 markers in the 13 rules that stock blocks break too) | T7 |
 | Static IR drop, tile | 0.4% | 0.21% (1.45 mV on VDD, 1.44 mV on VSS) at 9.18 mW, fed at the 315 M7 landing points of each net | T7 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; slack and electrical open (pending); repeated on the third build | T7 |
-| Top sign-off | SIGNOFF PASS | not reached. On P8: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, clocks, exceptions, constrained, sdc and ir pass (ir failed only on its own pending row, since removed); routing (1,303 rule violations, 321 shorts), electrical (305 pins over slew at SS) and lvs (90 shorts) fail; slack open; function and drc: see below | P8 |
+| Top sign-off | SIGNOFF PASS | not reached. On P8: size, structure, equiv, rtl, crossings, placement, grid, power, macros, parasitics, corners, clocks, exceptions, constrained, sdc and ir pass (ir failed only on its own pending row, since removed); lock, design, bench, coverage, mutants and gatesim pass on the final netlist; routing (1,303 rule violations, 321 shorts), electrical (305 pins over slew at SS), lvs (90 shorts), drc (118 markers) and record (no top row yet in runs/signoff.csv) fail; slack, goals (IPC) and levels (the tile is OPEN) open; all in signoff/pending | P8 |
 | Tile scan and four-state | chains flush, no unknown control output | 4 chains of 831-832 flops pass; four-state passes | T7 |
 | Top scan and four-state | chains flush, no unknown control output | 28,526 flops in 7 chains, all pass; four-state passes | P8 |
 | Flat timing (own check) | met | func SS setup -115.9 ps, FF hold -34.2 ps, SS hold -47.8 ps, **missed**; paths through a tile's pins: hold +9.3 ps at FF and +27.0 ps at SS (P7: -16.4 ps), so the tiles and the top's registers now meet at the boundary; the worst flat hold runs from an input port to a dispatch register that the top's tree clocks 87 ps after the flat mean arrival | P8 + T7 |
-| Top routing, IR, DRC | clean, 2.0% | 1,303 router markers after 14 passes, 1,017 of them in one 40 x 40 um spot in the spine's centre, **missed**; IR drop 1.61% on VDD (11.3 mV), 1.38% on VSS at 118.5 mW, fed at five points across each bump pad, passes; DRC: see below | P8 |
+| Top routing, IR, DRC | clean, 2.0% | 1,303 router markers after 14 passes, 1,017 of them in one 40 x 40 um spot in the spine's centre, **missed**; IR drop 1.61% on VDD (11.3 mV), 1.38% on VSS at 118.5 mW, fed at five points across each bump pad, passes; DRC 118 markers in 9 rules (M4, M5 and M7 spacing and bends, V4 to V6 spacing) on the 260 windows that the deck ran on, all but two in the same spot, **missed**; LVS 90 shorts | P8 |
 
 ## What is closed and open
 
@@ -89,7 +90,7 @@ Open, each with its figure in signoff/pending or runs/:
 - 15 tile pins exceed the 320 ps slew limit at SS by up to 16 ps (ALU operand nets);
 - the top's detailed route (P8) stops after 14 passes with 1,303 markers,
   which sign-off reads as 1,303 rule violations and 321 shorts (LVS: 90
-  shorts). 1,017 of them lie in x = 270 to 310 um, y = 130 to 170 um, where
+  shorts; DRC: 118 markers in the 260 windows that the deck ran on). 1,017 of them lie in x = 270 to 310 um, y = 130 to 170 um, where
   the ready lookup, the dispatch bus and the tiles' result buses cross over
   tile column 2; a quarter of that spot's cell area is the repair's wire
   buffers on the tiles' result nets. Padding the dispatch cells by one site
@@ -99,7 +100,9 @@ Open, each with its figure in signoff/pending or runs/:
 - top setup misses by 130.7 ps at SS on the routed wires (-40.5 ps at global
   route), on the ready lookup's outputs to the tiles; top hold by 11.6 ps
   at FF on dispatch registers behind the rename inputs. The routed ECO has
-  not yet run on a routed top (`TOP_ECO` is 0);
+  not yet run on a routed top (`TOP_ECO` is 0); its repair, tried on P8
+  outside the flow, estimated -46.3 ps setup and +10.0 ps hold before its
+  route (runs/runs.rst);
 - 305 top pins exceed the 320 ps slew limit at SS, worst the `rf_wr_data`
   ports (473 ps), driven from the spine over about 85 um of M7 each; five
   `rf_rd_data` ports meet logic without a buffer;
@@ -111,7 +114,9 @@ Open, each with its figure in signoff/pending or runs/:
   34.2 ps at FF and 47.8 ps at SS, on paths inside the top (input ports to
   dispatch registers); through the tiles' pins hold now passes;
 - the tile's routed ECO with a 12 ps hold margin (T7E5) changed 841 cells
-  and could not route within the session; it was stopped after four passes;
+  and its route was stopped after four passes at 9,139 markers, too slow to finish in the time available;
+- the top has no row in runs/signoff.csv, which a whole sign-off run with
+  `--record` writes; P8 was signed off in three `--only` runs;
 - the sustained workload gives 3.895 ops per cycle, short of 4.0;
 - one of the top's 30 mutants survives the block bench (the mutant bars
   are met): bit 25 of an issue counter held at 0, which the bench's runs
@@ -147,7 +152,11 @@ floorplan check at 12 of 12, and `scripts/counters_unit.sh` passed (RTL
 passes, its bit-25 mutant fails). On a clean clone of commit e9e0dff with
 an empty HOME, the same layout steps and the top's `--early` run passed again
 (floorplan checks 9 of 9 and 12 of 12), with the dispatch padding and the new
-feed points. The whole CI run was not repeated on them.
+feed points. On a clean clone of commit f7fbc1d with an empty HOME, the
+same layout steps and the top's `--early` run passed again (9 of 9 and 12
+of 12), with the bounded detailed route, the routed ECO off by default and
+the buffer padding setting. The whole CI run was not repeated on these
+commits.
 
 Other targets: `make tile-place`, `tile-cts`, `tile-cts-views` (the views
 that the top's back end is built on), `tile-route`, `tile-final`,
