@@ -9,6 +9,11 @@ behaviour and ports are given in the Eider-RS interface and register map, its
 structure in the Eider-RS block specification, and its layout in the
 Eider-RS floorplan, clocks and power grid.
 
+The figures below come from the last full layout of each level, run P10 for
+the top and run T7 for the tile (Eider-RS run table), and from the whole
+sign-off run on each. Neither level is signed off. The tile's sign-off is
+OPEN and the top's is FAIL, and section 10 lists what is still open.
+
 1. Views
 ========
 
@@ -21,8 +26,8 @@ View       Contents
 =========  ===================================================================
 GDS        final layout of ``eider_rs`` with the tiles merged, and of
            ``eider_tile`` alone
-LEF        abstract with signal pins on M6 and M7, supply pins on M9, and
-           obstructions over M1 to M9
+LEF        abstract with signal pins on M6 and M7, the supply grid as the
+           shapes of the VDD and VSS pins, and obstructions over M1 to M9
 Liberty    one file for each corner of the kit's libraries: SS (0.63 V,
            100 °C), TT (0.70 V, 25 °C) and FF (0.77 V, 0 °C)
 Netlist    gate-level Verilog of the final layout, with each tile as an
@@ -75,7 +80,71 @@ free. The top's constraints leave ``scan_en`` untimed in that case, so
 ``eider_rs`` has no arc on it, while ``eider_tile`` has its setup and hold
 checks.
 
-2. Clocks
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outlines of both levels are given below, in um. The core of the top
+stands 2.16 um inside its die on every side.
+
+==========  ====================  =========  ===================================
+Level       Die (W x H)           Area um2   Notes
+==========  ====================  =========  ===================================
+eider_rs    492.480 x 254.340     125,257    core 488.16 x 250.02, spine
+                                             83.70 um high between the rows
+eider_tile  115.560 x 83.160      9,610      core 113.40 x 81.00
+==========  ====================  =========  ===================================
+
+The tiles stand in two rows of four, with 8.64 um channels and a step of
+124.2 um. Their lower-left corners and orientations in the top are listed
+below. The north row is mirrored about the x axis, so that every tile turns
+its pin edge to the spine.
+
+========  ===========  ==============  ==============================
+Tiles     Orientation  y of the row    x of the tiles
+========  ===========  ==============  ==============================
+0 to 3    R0           2.160           2.160, 126.360, 250.560,
+                                       374.760
+4 to 7    MX           169.020         the same, tile ``t`` above
+                                       tile ``t - 4``
+========  ===========  ==============  ==============================
+
+2.2 Signal pins
+---------------
+
+Every signal pin is 0.032 x 0.069 um, and neighbouring pins on one edge are
+at least 0.128 um (two tracks) apart. The pins are grouped by edge as below,
+counted on the final database of run P10. Coordinates are in um from the
+die's lower-left corner.
+
+=====  =====  =====  ==============================  =========================
+Edge   Layer  Pins   Ports                           Span
+=====  =====  =====  ==============================  =========================
+North  M7     2      ``clk``, ``rst_n``              x = 246.2 to 247.3
+North  M7     294    ``rn_disp_*``,                  x = 176.4 to 315.4
+                     ``rn_credit_return``
+South  M7     1,752  ``rf_rd_en``, ``rf_rd_addr``,   under the tile column
+                     ``rf_rd_data``, ``rf_wr_*``     that each field serves
+East   M6     148    ``ld_*``                        y = 117.6 to 136.4
+West   M6     115    ``s_axi_*``, ``aclk``,          y = 85.3 to 168.9
+                     ``scan_*``
+=====  =====  =====  ==============================  =========================
+
+Field ``t`` of every register-file bus belongs to tile ``t``, and tiles
+``t`` and ``t + 4`` share column ``t mod 4``. Each column's 438 file ports
+lie in ten equal groups along the south edge under that column, in the order
+of the tile pins that they serve, and keep off the top's M7 strap pairs. The
+rename ports lie in ten groups over 160 um at the centre of the north edge.
+The east and west pins stay within the spine's height, because M6 is blocked
+over the tiles.
+
+The tile's own 1,542 signal pins all lie on its spine edge, half on M3 and
+half on M5, and its supply pins are its M6 straps. They matter only to a flat
+timing run.
+
+3. Clocks
 =========
 
 The block has two clock inputs, listed below.
@@ -89,36 +158,54 @@ Clock       Function    Shift       Source
 ==========  ==========  ==========  ========================================
 
 The block times the paths between ``clk`` and ``aclk`` as synchronous
-single-cycle paths, with 35 ps of setup and 8 ps of hold uncertainty. The chip
-must therefore balance both clocks as one tree, with their rising edges
-aligned at the pins, and any skew between the two pins beyond that uncertainty
-is the chip's to close. The block's timing views include its internal clock
-latency in every port arc, so the chip's tree treats the two clock pins as
-ordinary sinks.
+single-cycle paths, with 35 ps of setup and 8 ps of hold uncertainty. The
+chip must therefore balance both clocks as one tree, with their rising edges
+aligned at the pins, and any skew between the two pins beyond that
+uncertainty is the chip's to close. Transfers between edges of opposite sense
+carry 55 ps of setup uncertainty for the duty cycle. In shift both clocks run
+at 100 MHz.
 
-3. Port budgets
+The block's timing views include its internal clock latency in every port
+arc, so the chip's tree treats the two clock pins as ordinary sinks. The mean
+arrival from each pin at the block's registers, as read by the sign-off of
+run P10, is listed below.
+
+==========  ==========  ==========  ==========
+Clock       SS          TT          FF
+==========  ==========  ==========  ==========
+``clk``     457.7 ps    345.5 ps    284.2 ps
+``aclk``    459.5 ps    332.8 ps    259.8 ps
+==========  ==========  ==========  ==========
+
+4. Port budgets
 ===============
 
 Port budgets count from the mean clock arrival at the block's registers. The
-delays allowed outside the block are listed below. Minimum delays are 0,
-inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 5 fF.
+delays allowed outside the block in each mode are listed below. Minimum
+delays are 0 in both modes, inputs are driven by a ``BUFx4_ASAP7_75t_R``,
+outputs drive 5 fF, and the transition limit is 320 ps.
 
-===========================================  =====  =====  ==================
-Ports                                        Dir    Clock  Outside, at most
-===========================================  =====  =====  ==================
-``rn_disp_``                                 in     clk    530 ps
-``rn_credit_return``                         out    clk    530 ps
-``rst_n``                                    in     clk    530 ps
-``rf_rd_en``, ``rf_rd_addr``                 out    clk    765 ps
-``rf_rd_data``                               in     clk    765 ps
-``rf_wr_``                                   out    clk    470 ps
-``ld_``                                      in     clk    590 ps
-``s_axi_``, including ``s_axi_aresetn``      both   aclk   40% of the period,
-                                                           941 ps
-``scan_en``, ``scan_in``, ``scan_out``       both   both   3.0 ns in shift
-===========================================  =====  =====  ==================
+=====================================  ====  =====  ============  ==========
+Ports                                  Dir   Clock  Function      Shift
+=====================================  ====  =====  ============  ==========
+``rn_disp_*``                          in    clk    530 ps        3.0 ns
+``rn_credit_return``                   out   clk    530 ps        3.0 ns
+``rst_n``                              in    clk    530 ps        3.0 ns
+``rf_rd_en``, ``rf_rd_addr``           out   clk    765 ps        3.0 ns
+``rf_rd_data``                         in    clk    765 ps        3.0 ns
+``rf_wr_*``                            out   clk    470 ps        3.0 ns
+``ld_*``                               in    clk    590 ps        3.0 ns
+``s_axi_*``, with ``s_axi_aresetn``    both  aclk   941 ps (40%)  3.0 ns
+``scan_in[5:0]``, ``scan_out[5:0]``    both  clk    352.8 ps      3.0 ns
+                                                    (30%)
+``scan_in[6]``, ``scan_out[6]``        both  aclk   352.8 ps      3.0 ns
+=====================================  ====  =====  ============  ==========
 
-4. Resets
+``scan_en`` is a constant in each mode, 0 in function and 1 in shift, and is
+timed in neither. The constraints define no capture mode, so the chip must
+time the change of ``scan_en`` between shift and capture itself.
+
+5. Resets
 =========
 
 Both resets are synchronous and active low, as listed below.
@@ -137,9 +224,9 @@ transfer. ``rst_n`` is registered in the top and again in each tile, and is
 sequenced against the AXI port so that no transfer reaches logic in reset
 (Eider-RS interface and register map, section 10.1). After a core reset each
 tile returns ``ENTRIES`` credits, one a cycle, starting within four cycles of
-the first edge that samples ``rst_n`` high.
+the first edge that samples ``rst_n`` high. ``ENTRIES`` is 12.
 
-5. Neighbours
+6. Neighbours
 =============
 
 Rename must keep the rules of the Eider-RS interface and register map,
@@ -153,37 +240,99 @@ block's behaviour is not defined when one of these rules is broken.
 The data cache must keep the load rules of section 6.1 of the same document,
 and the register file the read and write timing of sections 5.2 and 5.3.
 
-6. Scan
+7. Scan
 =======
 
-The block has seven scan chains, listed below. Chain lengths follow from the
-netlist, and the tile chains are estimated from 3,000 flops a tile.
+The block has seven scan chains, listed below with their lengths in the
+final netlists of runs P10 and T7. They hold all 28,526 flops of the block.
 
 =======  ======================================  ===========================
-Chain    Path                                    Length
+Chain    Path                                    Flops
 =======  ======================================  ===========================
-0 to 3   ``scan_in[c]``, chain ``c`` of tiles    about 6,000 flops, 750 a
-         0 to 7 in order, ``scan_out[c]``        tile (estimate)
-4, 5     the top's ``clk`` registers             from the netlist
-6        the top's ``aclk`` registers            from the netlist
+0 to 2   ``scan_in[c]``, chain ``c`` of tiles    6,648 each, 831 a tile
+         0 to 7 in order, ``scan_out[c]``
+3        the same for chain 3                    6,656, 832 a tile
+4, 5     the top's ``clk`` registers             807 each
+6        the top's ``aclk`` registers            312
 =======  ======================================  ===========================
 
-In shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every
-clock gate is open. One load of the longest chains then takes about 60 us
-(estimate). In function ``scan_en`` must be held at 0.
+Each tile chain begins with its 77 falling-edge flops, so the chains
+through the tiles hold 616 of them each. In
+shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every clock
+gate is open. One load of the longest chain then takes 6,656 shifts, or
+66.6 us. The shift simulation of the final netlists of P10 and T7 passed on
+all seven chains. In function ``scan_en`` must be held at 0.
 
-7. Power
+8. Power
 ========
 
-The block has one supply, VDD at 0.70 V (typical), and its ground VSS. Both
-are reached only through the M9 straps, under bumps on a 50 um checkerboard
-that alternates VDD and VSS (36 bumps on the estimated die). The chip must
-connect all bumps. The block's IR budget of 3% at 1.25 times peak power
-covers the drop from its M9 straps to its cells, so the bumps and the package
-are outside it. The first estimate of peak power is 80 mW at the typical
-corner, within 60 to 110 mW.
+8.1 Supplies and bumps
+----------------------
 
-8. Routing layers
+The block has one supply, VDD at 0.70 V (typical), and its ground VSS. The
+chip reaches both only through the block's M9 straps, under bumps on a 50 um
+checkerboard that alternates VDD and VSS. The M9 straps run north to south,
+2.0 um wide, and alternate between the nets every 6.25 um, so every 25 um
+bump covers two straps of its own net. The lattice is listed below.
+
+=====================  ====================================================
+Item                   Value
+=====================  ====================================================
+Bump pad               25 um, kept inside the die
+Pitch                  50 um in x and y
+Columns                10, at x = 21.24 to 471.24 um
+Rows                   4, at y = 52.17 to 202.17 um
+Bumps                  40, 20 VDD and 20 VSS
+Lower-left bump        VSS at (21.24, 52.17) um
+M9 straps              39 a net, y = 7.66 to 249.66 um
+=====================  ====================================================
+
+The flow writes the centre and net of each bump to ``bumps.csv`` in the top's
+build folder. The chip must connect every bump. The LEF gives VDD and VSS as
+pins whose shapes are the whole grid from M1 to M9, but the block is fed
+only at its M9 straps.
+
+8.2 Power and current
+---------------------
+
+Power is measured by the top's sign-off on the sustained workload at TT and
+850 MHz (run P10, each tile counted at its own run's power, T7). The current
+per bump assumes that every bump carries an equal share.
+
+===================================  ====================
+Figure                               Value
+===================================  ====================
+Block, function                      111.4 mW
+The eight tiles                      73.4 mW (9.18 mW each)
+The top's own cells                  38.0 mW
+Current at 0.70 V                    159 mA
+Current per bump, measured power     8.0 mA
+Current per bump, 1.25 x power       9.9 mA
+Block, shift (run P8)                31.2 mW
+===================================  ====================
+
+8.3 Static IR drop
+------------------
+
+The block's IR budget of 3% at 1.25 times its power covers the drop from its
+M9 straps to its cells, so the bumps and the package are outside it. The top
+has a 2% share at the measured power and the tile 0.4%. The sign-off drops of
+the two levels in function mode are given below.
+
+=====  ====  =====================  =====================  =====  =======
+Level  Run   VDD                    VSS                    Limit  Verdict
+=====  ====  =====================  =====================  =====  =======
+Top    P10   2.22% (15.5 mV)        1.54% (10.7 mV)        2.0%   fail
+Tile   T7    0.21% (1.45 mV)        0.21% (1.44 mV)        0.4%   pass
+=====  ====  =====================  =====================  =====  =======
+
+The top's worst VDD point is at (290.7, 87.75) um, in the spine's south rows
+where the register-file port buffers stand in one line. The sum of both levels
+at 1.25 times the power has been checked on T7 with P8 (2.28% on VDD), but
+not on P10. Scaled from the figures above it would be 3.03% on VDD, over the
+3% budget, and 2.18% on VSS.
+
+9. Routing layers
 =================
 
 The layers are used by the two levels as listed below.
@@ -191,31 +340,71 @@ The layers are used by the two levels as listed below.
 =========  ==================================  ==================================
 Layers     Tile                                Top
 =========  ==================================  ==================================
-M1 to M6   signals and supply, supply pins on  signals and supply in the spine,
-           M6                                  none over the tiles
-M7         none                                signals north to south, supply
-                                               straps
+M1         supply rails                        supply rails
+M2 to M6   signals and supply, signal pins on  signals and supply in the spine,
+           M3 and M5, supply pins on M6        none over the tiles, east and
+                                               west pins on M6
+M7         none                                signals north to south, north
+                                               and south pins, supply straps
 M8, M9     none                                supply only
 =========  ==================================  ==================================
 
-The block uses all layers from M1 to M9 over its whole area, so no chip wire
-may cross it.
+The block uses all layers from M1 to M9 over its whole area, and its LEF
+obstructs M1 to M9 over the whole outline, so no chip wire may cross it. The
+chip reaches the block only at the edge pins and, above M9, at the bumps.
 
-9. Open items
-=============
+10. Status and open items
+=========================
 
-The figures marked as estimates here and in the floorplan come from cell
-counts. Each one is replaced by the figure of the run that measures it, as
-kept in the run records under ``runs/``. The following are still open:
+Neither level has passed sign-off. The tile's whole run (T7) is SIGNOFF OPEN
+with slack and electrical open. The top's whole run (P10) is SIGNOFF FAIL,
+with IR drop failing and slack, electrical, routing, DRC, LVS, levels and
+goals open. The views of run P10 therefore serve for planning only, and pins
+on the south edge may still move.
 
-* The first synthesis of both levels, which sets the cell counts, ``ENTRIES``
-  (12 to 20), the tile and die sizes and the number of bumps.
-* The layout of both levels, with the tile's utilization and the routing use
-  of the spine and of M7 over the tiles.
-* The flat timing run across both levels, and the sign-off timing, drc and ir
-  checks of each level.
-* The power of the workload run, and from it the current per bump and the IR
-  drop.
-* The bench runs and Murphi models that cover the Eider-RS design review, whose
-  rows are all still planned.
-* The scan chain lengths.
+The figures of these notes that still rest on estimates or on older runs are
+listed below.
+
+==============================  =============================================
+Figure                          Basis
+==============================  =============================================
+Power of the tiles in P10       each tile at the power of its own run (T7) on
+                                the workload, not at the activity the top
+                                gives it
+Current per bump                power over the bump count, with an equal
+                                share for every bump, no per-bump analysis
+Drop of both levels, P10        scaled from the sign-off drop of each level,
+                                not run
+Shift power                     run P8 with T7, not run on P10
+==============================  =============================================
+
+The items below are open, each with the run that measured it.
+
+=========================  =====  =============================================
+Item                       Run    Figure
+=========================  =====  =============================================
+Top setup                  P10    -85.4 ps at SS over 368 endpoints, from the
+                                  ready lookup to the tiles of the end columns
+                                  (0, 3, 4 and 7)
+Top hold                   P10    -11.2 ps at FF over 10 endpoints, from
+                                  ``rn_disp_*`` inputs to the dispatch
+                                  registers, so these inputs now need a
+                                  minimum delay of 11.2 ps outside the block
+Slew                       P10    100 pins over 320 ps at SS, worst the
+                                  output ``rf_wr_data[268]`` at 367.9 ps
+Top IR drop on VDD         P10    2.22% against 2%
+Routing at the south edge  P10    346 router markers, 37 DRC markers and 20
+                                  LVS shorts between register-file nets, where
+                                  each column's 438 ports stand two M7 tracks
+                                  apart
+Flat timing, both levels   P10,   setup -87.4 ps at SS, hold -23.3 ps at FF,
+                           T7     on paths inside the top
+Tile setup and slew        T7     -55.9 ps at SS, 15 pins over the slew limit
+                                  by up to 16 ps
+Sustained workload         P10    3.895 ops per cycle against 4.0 (bench)
+Release                    \-     no clean-checkout sign-off of both levels
+=========================  =====  =============================================
+
+The routed ECO, which repairs hold and slew, has not run on P10. The fix for
+the routing at the south edge needs more room along that edge or buffers at
+it, either of which changes the register-file pins of section 2.2.
