@@ -106,7 +106,7 @@ puts "Output ports buffered: $added"
 # ========================= Edge ports ==============================
 # The buffer on each north and south port stands in the spine straight
 # across the tile from its port, so that the port's wire runs on M7
-# alone. Set apart from their ports, these cells sent the global router
+# alone, in one of the EDGE_PORT_ROWS rows nearest to its edge. Set apart from their ports, these cells sent the global router
 # sideways under the tiles, where no layer runs east to west. Further
 # buffers in a chain of one fanout from the port, which the placement
 # repair strung along its first positions (one input wandered 200 um
@@ -166,6 +166,32 @@ foreach row [$block getRows] {
     set spine_bottom [expr {min($spine_bottom, [[$row getBBox] yMin])}]
     set spine_top [expr {max($spine_top, [[$row getBBox] yMax])}]
 }
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+
+# The cells of each edge take EDGE_PORT_ROWS rows in turn, by the
+# order of their ports along the edge. In P10 they stood in the rows
+# nearest to the edge, where the sign-off drop on VDD peaked at
+# 15.5 mV (2.22%) against at most 9.6 mV a row further in.
+set edge_order {south {} north {}}
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set entry [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$box yMin] == [$die yMin]} {
+        dict lappend edge_order south $entry
+    } elseif {[$box yMax] == [$die yMax]} {
+        dict lappend edge_order north $entry
+    }
+}
+set edge_rank {}
+foreach side {south north} {
+    set rank 0
+    foreach entry [lsort -integer -index 1 [dict get $edge_order $side]] {
+        dict set edge_rank [lindex $entry 0] $rank
+        incr rank
+    }
+}
+
 set moved 0
 set inserted 0
 set removed {}
@@ -199,8 +225,11 @@ foreach bterm [$block getBTerms] {
         $inst swapMaster [[ord::get_db] findMaster $::env(PORT_BUFFER)]
     }
     set master [$inst getMaster]
+    set step [expr {([dict get $edge_rank [$bterm getName]] % $::env(EDGE_PORT_ROWS)) * $row_height}]
     if {$y == $spine_top} {
-        set y [expr {$y - [$master getHeight]}]
+        set y [expr {$y - [$master getHeight] - $step}]
+    } else {
+        set y [expr {$y + $step}]
     }
     set x [expr {(([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2) / 54 * 54}]
     $inst setLocation $x $y

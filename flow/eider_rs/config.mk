@@ -122,6 +122,8 @@ export PLACED_SETUP_MARGIN = 100
 # 85 um of M7 over a tile to its port; BUFx2 gave 473 ps of slew at SS
 # on the register-file write data (P8).
 export PORT_BUFFER         = BUFx6f_ASAP7_75t_L
+# Rows that a north or south edge's port cells take in turn
+export EDGE_PORT_ROWS      = 16
 # Sites on each side of every repair buffer when it is legalized
 # (buffers.tcl); 0 leaves them unpadded, as in P8.
 export BUFFER_PADDING      = 0
@@ -137,17 +139,19 @@ export DELAY_BUFFER      = BUFx4f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER  = M5
 export CLOCK_MIN_LAYER   = M4
 export CLOCK_SLEW_LIMIT  = 60
-export HOLD_MARGIN       = 10
+# Hold at FF fell by 11 ps from global to detailed route on the rename
+# inputs' registers (P10), so hold is repaired with 20 ps to spare.
+export HOLD_MARGIN       = 20
 export ELECTRICAL_MARGIN = 20
 
 # ========================= Routing and fill ========================
 # Global-route adjustment of M2, M3 and M5, and of M4, M6 and M7
 # (corners.tcl).
-# Detailed routing takes ten threads, the other stages four.
+# Detailed routing takes eight threads, the other stages four.
 export ROUTE_ADJUSTMENT       = 0.25
 export ROUTE_ADJUSTMENT_UPPER = 0.05
 export GRT_ITERATIONS         = 5
-export ROUTE_THREADS          = 10
+export ROUTE_THREADS          = 8
 # Last pass of the detailed route, counted from 0 (so 14 passes). P8's
 # route on ten threads went from 98,140 markers to 1,371 in 13 passes
 # (2 h 37 min); its later passes took 27 to 41 min each on one spot

@@ -47,6 +47,14 @@ foreach corner $corners {
 }
 puts [timing_line "Extracted, estimates for changes"]
 
+# The planned bus segments were kept from repair before routing. Here
+# they are opened again, since their far repeaters' inputs are the
+# slew misses that sign-off reports (P10).
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 repair_design -slew_margin $::env(ELECTRICAL_MARGIN) -cap_margin $::env(ELECTRICAL_MARGIN)
 repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_buffer_removal -verbose
