@@ -33,15 +33,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-set_global_routing_layers
-global_route -start_incremental -allow_congestion
-
 # The repair re-estimates each net that it changes. Without a source of
 # estimates it falls back to wire-load models (EST-0027), and the changed
-# nets then look all but free of wire. The global route's estimate
-# becomes that source, and the extracted SPEF is read again over it, so
-# that every unchanged net keeps its extracted wire.
-estimate_parasitics -global_routing
+# nets then look all but free of wire. The placement's estimate becomes
+# that source, and the extracted SPEF is read again over it, so that
+# every unchanged net keeps its extracted wire. The incremental router
+# starts only after the repair, since on the tile it stopped the repair
+# with GRT-0703 on a net that it updated.
+estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(ROUTED_SPEF)]
 }
@@ -103,12 +102,34 @@ foreach inst $changed {
         }
     }
 }
+# Nets with a marker of the detailed route go too
+set markers 0
+if {[file exists $::env(STAGE_REPORTS)/5_2_route_drc.rpt]} {
+    set stream [open $::env(STAGE_REPORTS)/5_2_route_drc.rpt]
+    foreach name [regexp -all -inline {net:\S+} [read $stream]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr markers
+        }
+    }
+    close $stream
+}
+
+# Each pin of a net to reroute is connected again, which marks the net
+# for the incremental router.
+set_global_routing_layers
+global_route -start_incremental -allow_congestion
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $net
+    }
 }
-puts "ECO nets: [dict size $touched] routed again"
+puts "ECO nets: [dict size $touched] routed again, $markers of them for router markers"
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt -allow_congestion
 global_connect
 
@@ -116,10 +137,70 @@ global_connect
 # The global router's layers reach M8; signals stop at M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc $::env(STAGE_REPORTS)/5_3_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
+# A pin beside a new cell can be left with no access point, which stops
+# the router (DRT-1231, on P12b's first ECO), named only in the log. The
+# pin's net and the nets of the cells around it lose their wires, are
+# taken up by the global router again, and the route starts again.
+proc clear_around {iterm} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - $dbu}]
+    set x1 [expr {[$box xMax] + $dbu}]
+    set y0 [expr {2 * [$box yMin] - [$box yMax]}]
+    set y1 [expr {2 * [$box yMax] - [$box yMin]}]
+    set nets [dict create]
+    if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach pin [$net getITerms] {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_access_congestion.rpt -allow_congestion
+    return [dict size $nets]
+}
+
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+        -output_drc $::env(STAGE_REPORTS)/5_3_eco_drc.rpt \
+        -drc_report_iter_step 5 \
+        -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 6 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+        error "$message: no pin $pin_name"
+    }
+    puts "No access point at $pin_name: [clear_around $iterm] nets around it rerouted"
+}
 
 save_stage $::env(STAGE_OUTPUT)

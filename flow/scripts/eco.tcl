@@ -67,7 +67,6 @@ set places [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
-global_route -start_incremental
 
 # ========================= Useful skew at clock gates ===============
 clock_late_gates
@@ -189,10 +188,19 @@ foreach inst $changed {
         }
     }
 }
+# The incremental router starts only here. Started ahead of the repair,
+# it stopped the repair of T15 with GRT-0703 on a net that it updated.
+# Each pin of a net to reroute is connected again, which marks the net
+# for the router.
+global_route -start_incremental
 foreach net [concat [dict values $touched] [dict values $neighbours]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+    }
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $net
     }
 }
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt
