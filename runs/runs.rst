@@ -41,6 +41,12 @@ T15    tile    9015426      global route    -13.8     -159.4     +8.9 FF   0    
 P10    top     9015426      global route    -31.8     -770.9     +0.1 FF   1,826      \-        27,664   125,257
 P10    top     9015426      routed, final   -85.4     -6,432.4   -9.6 FF   1,826      346       27,664   125,257
 P11    top     9015426      legal place     -1,247.5  \-         \-        \-         \-        \-       125,257
+P12a   top     9015426      global route    -62.9     -4,623.6   +2.1 FF   1,853      \-        30,896   125,257
+P12b   top     9015426      global route    -54.5     -1,332.8   +9.1 FF   1,026      \-        29,197   125,257
+T15    tile    9015426      routed, final   -34.0     -813.5     +6.1 FF   0          0         42,826   9,185
+P12b   top     9015426      routed, final   -133.4    -25,327.7  -2.2 FF   1,026      15        29,197   125,257
+P13    top     9015426      global route    -165.0    -47,185.4  -9.3 FF   \-         \-        \-       125,257
+T15E1  tile    9015426      routed ECO      +3.1 est  \-         +5.0 est  0          \-        \-       9,185
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -401,3 +407,17 @@ passes at 346 markers, 345 of them at the south edge, in 2 h 41 min on ten
 threads, and its final database is the one signed off. P11 moved the load registers
 into the centre region and was stopped after legalization at -1,247.5 ps,
 with its load registers strung along chains of wire buffers.
+
+P12a and P12b give the north and south edge port cells sixteen rows in turn
+and repair hold with 20 ps to spare (record ``top_spine_plan.rst``). P12a
+also keeps swapped scan flops in their placement regions and frees the load
+pipes' logic; it lost 58 ps of clock arrival at the load pipes' cycle
+counter and was not routed. P12b keeps P10's placement up to the scan
+stitch. Its detailed route ended at 15 markers in 1 h 15 min on eight
+threads, and its final database, finished on T15's views, is the top's
+whole sign-off run of this record; its routed ECO repaired to -78.3 ps by
+estimate and did not finish its route. P13 put the lookup's bus repeaters
+in the spine's middle rows and was stopped at global route, whose figures
+in the table are before repair. T15 is routed in detail with 0 markers and
+is the tile's final database; its routed ECO (T15E1) repaired by estimate
+and was ended by the OOM killer in its detailed route.

@@ -5,33 +5,33 @@ eider_rs,bench_ready_issue_cycles,4
 eider_rs,bench_sustained_ipc,3.895
 eider_rs,bench_workload_end_ns,3920.2
 eider_rs,bench_workload_start_ns,372.204
-eider_rs,cell_area_um2,3991.99
+eider_rs,cell_area_um2,4098.98
 eider_rs,core_area_um2,122050
 eider_rs,die_area_um2,125257
 eider_rs,excepted_endpoints,32
 eider_rs,exceptions,3
-eider_rs,hold_slack_ns,-0.011236
+eider_rs,hold_slack_ns,-0.002464
 eider_rs,period_ns,1.176
-eider_rs,power_mw,111.403
-eider_rs,setup_slack_ns,-0.085371
+eider_rs,power_mw,38.2834
+eider_rs,setup_slack_ns,-0.13338
 eider_rs,synth_cells,16774
 eider_rs,timed_endpoints,30678
-eider_rs,wire_length_um,1.60829e+06
+eider_rs,wire_length_um,1.60244e+06
 eider_tile,bench_cycles,3534
 eider_tile,bench_peak_issue,8
 eider_tile,bench_ready_issue_cycles,4
 eider_tile,bench_sustained_ipc,3.895
 eider_tile,bench_workload_end_ns,3920.2
 eider_tile,bench_workload_start_ns,372.204
-eider_tile,cell_area_um2,5356.6
+eider_tile,cell_area_um2,5385.9
 eider_tile,core_area_um2,9185.4
 eider_tile,die_area_um2,9609.97
 eider_tile,excepted_endpoints,0
 eider_tile,exceptions,2
-eider_tile,hold_slack_ns,0.006817
+eider_tile,hold_slack_ns,0.006112
 eider_tile,period_ns,1.176
-eider_tile,power_mw,9.17829
-eider_tile,setup_slack_ns,-0.055875
+eider_tile,power_mw,9.37762
+eider_tile,setup_slack_ns,-0.033985
 eider_tile,synth_cells,37914
 eider_tile,timed_endpoints,13758
-eider_tile,wire_length_um,327396
+eider_tile,wire_length_um,370379

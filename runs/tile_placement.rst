@@ -177,19 +177,55 @@ Endpoint                                            Slack ps   Path
 ``u_issue/g_tag[4]``                                -1.9       the same
 ==================================================  =========  ==================================
 
-No run since T7 has been routed in detail, extracted or signed off, so the
-final figures (setup, hold at FF and SS, slew, router markers, SLVT share
-and cell count after routing) are still T7's: -55.9 ps setup (TNS
+Until T15 was routed in detail (section 5), the final figures (setup, hold
+at FF and SS, slew, router markers, SLVT share and cell count after
+routing) were T7's: -55.9 ps setup (TNS
 -1,241.1 ps), +6.8 ps hold at FF, +17.6 ps at SS, 0 markers, 28.6 % SLVT and
 43,994 cells.
 
-5. Open items
+5. Detailed route of T15
+========================
+
+T15 was routed in detail on six threads. The router ended at 0 markers
+after 2 h 28 min (T7: 93 min on eight threads), and the final database
+reads as follows in the flow's own report, with extracted parasitics.
+
+=================================  ==============  ==============
+Figure                             T7              T15
+=================================  ==============  ==============
+Setup at SS, function              -55.9 ps        -34.0 ps
+TNS at SS, function                -1,229 ps       -813.5 ps
+Hold at FF, function               +6.8 ps         +6.1 ps
+Hold at SS, function               +17.6 ps        +24.9 ps
+Hold at FF, shift                  \-              +6.8 ps
+Router markers                     0               0
+SLVT share                         28.6 %          30.2 %
+Cells (taps and fill left out)     43,994          42,826
+=================================  ==============  ==============
+
+Setup got worse by 20 ps from global to detailed route, on the same
+groups: the select-request registers of the entries (``req_q``, half a
+cycle, -34.0 ps), the grant mask of the issue stage (``g_mask``, -32.8 ps),
+the dispatch slots' masks behind ``disp_src_mask`` and the bypass operand
+registers.
+
+The routed ECO (``TILE_ECO = 1``) was run on T15 as T15E1. It first stopped
+in repair with GRT-0703, raised by the incremental global router on a net
+that the repair changed, so the router now starts only after the repair,
+and each net to reroute is marked by connecting its pins again. The second
+attempt repaired to +3.1 ps setup and +5.0 ps hold by estimate, with 197
+cells added or resized and the SLVT share at 30.3 %, and its detailed route
+of 374 nets and 945 of their neighbours was at 4,400 markers after 60 % of
+its first pass when the kernel's OOM killer ended it, while the top's
+sign-off compiled its mutant bench. It was not run again, so T15 without
+the ECO is the tile's final database.
+
+6. Open items
 =============
 
-* T15 is short at global route by 8.3 ps in the function-mode report and
-  by 13.8 ps in the stage's own timing, not within a few picoseconds, so
-  its detailed route was not started. T7's took 93 minutes on eight
-  threads, and T15 has 11 % more wire.
+* Routed, T15 misses setup at SS by 34.0 ps. The routed ECO, which now
+  gets through its repair, has yet to finish its detailed route on a
+  machine with the memory to spare (about 15 GB).
 * Hold repair still puts HB4xp67 on dispatch ports whose setup window is
   narrow (89 ps at SS on the worst path). The BUFx2 step mends only the
   endpoints that repair leaves; choosing the smaller cell ahead of repair
