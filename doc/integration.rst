@@ -9,10 +9,12 @@ behaviour and ports are given in the Eider-RS interface and register map, its
 structure in the Eider-RS block specification, and its layout in the
 Eider-RS floorplan, clocks and power grid.
 
-The figures below come from the last full layout of each level, run P10 for
-the top and run T7 for the tile (Eider-RS run table), and from the whole
-sign-off run on each. Neither level is signed off. The tile's sign-off is
-OPEN and the top's is FAIL, and section 10 lists what is still open.
+The figures below come from the last full layout of each level, run P12b
+for the top and run T15 for the tile (Eider-RS run table), and from the
+whole sign-off run on each. P12b keeps the floorplan, pins and bumps of run
+P10, so figures counted on P10's database hold for it. Neither level is
+signed off. The tile's sign-off is OPEN and the top's is FAIL, and section
+10 lists what is still open.
 
 1. Views
 ========
@@ -296,19 +298,19 @@ only at its M9 straps.
 ---------------------
 
 Power is measured by the top's sign-off on the sustained workload at TT and
-850 MHz (run P10, each tile counted at its own run's power, T7). The current
-per bump assumes that every bump carries an equal share.
+850 MHz (run P12b, each tile counted at its own run's power, T15). The
+current per bump assumes that every bump carries an equal share.
 
 ===================================  ====================
 Figure                               Value
 ===================================  ====================
-Block, function                      111.4 mW
-The eight tiles                      73.4 mW (9.18 mW each)
-The top's own cells                  38.0 mW
-Current at 0.70 V                    159 mA
-Current per bump, measured power     8.0 mA
-Current per bump, 1.25 x power       9.9 mA
-Block, shift (run P8)                31.2 mW
+Block, function                      113.3 mW
+The eight tiles                      75.0 mW (9.378 mW each)
+The top's own cells                  38.3 mW
+Current at 0.70 V                    162 mA
+Current per bump, measured power     8.1 mA
+Current per bump, 1.25 x power       10.1 mA
+Block, shift                         30.9 mW
 ===================================  ====================
 
 8.3 Static IR drop
@@ -322,15 +324,14 @@ the two levels in function mode are given below.
 =====  ====  =====================  =====================  =====  =======
 Level  Run   VDD                    VSS                    Limit  Verdict
 =====  ====  =====================  =====================  =====  =======
-Top    P10   2.22% (15.5 mV)        1.54% (10.7 mV)        2.0%   fail
-Tile   T7    0.21% (1.45 mV)        0.21% (1.44 mV)        0.4%   pass
+Top    P12b  1.13% (7.9 mV)         1.13% (7.9 mV)         2.0%   pass
+Tile   T15   0.33% (2.3 mV)         0.37% (2.6 mV)         0.4%   pass
 =====  ====  =====================  =====================  =====  =======
 
-The top's worst VDD point is at (290.7, 87.75) um, in the spine's south rows
-where the register-file port buffers stand in one line. The sum of both levels
-at 1.25 times the power has been checked on T7 with P8 (2.28% on VDD), but
-not on P10. Scaled from the figures above it would be 3.03% on VDD, over the
-3% budget, and 2.18% on VSS.
+The north and south edges' port cells stand in sixteen rows, which took the
+top's drop from P10's 2.22% to the figure above. At 1.25 times the
+power of each mode, the drops of both levels sum to 1.82% on VDD and 1.87%
+on VSS in function mode, and to 0.40% in shift mode, within the 3% budget.
 
 9. Routing layers
 =================
@@ -356,26 +357,22 @@ chip reaches the block only at the edge pins and, above M9, at the bumps.
 10. Status and open items
 =========================
 
-Neither level has passed sign-off. The tile's whole run (T7) is SIGNOFF OPEN
-with slack and electrical open. The top's whole run (P10) is SIGNOFF FAIL,
-with IR drop failing and slack, electrical, routing, DRC, LVS, levels and
-goals open. The views of run P10 therefore serve for planning only, and pins
-on the south edge may still move.
+Neither level has passed sign-off. The tile's whole run (T15) is SIGNOFF
+OPEN with slack and electrical open. The top's whole run (P12b) is SIGNOFF
+FAIL with slack, electrical, routing, DRC, LVS and goals open. The views of
+run P12b therefore serve for planning only, and pins on the south edge may
+still move.
 
-The figures of these notes that still rest on estimates or on older runs are
-listed below.
+The figures of these notes that still rest on estimates are listed below.
 
 ==============================  =============================================
 Figure                          Basis
 ==============================  =============================================
-Power of the tiles in P10       each tile at the power of its own run (T7) on
-                                the workload, not at the activity the top
+Power of the tiles in P12b      each tile at the power of its own run (T15)
+                                on the workload, not at the activity the top
                                 gives it
 Current per bump                power over the bump count, with an equal
                                 share for every bump, no per-bump analysis
-Drop of both levels, P10        scaled from the sign-off drop of each level,
-                                not run
-Shift power                     run P8 with T7, not run on P10
 ==============================  =============================================
 
 The items below are open, each with the run that measured it.
@@ -383,28 +380,25 @@ The items below are open, each with the run that measured it.
 =========================  =====  =============================================
 Item                       Run    Figure
 =========================  =====  =============================================
-Top setup                  P10    -85.4 ps at SS over 368 endpoints, from the
-                                  ready lookup to the tiles of the end columns
-                                  (0, 3, 4 and 7)
-Top hold                   P10    -11.2 ps at FF over 10 endpoints, from
-                                  ``rn_disp_*`` inputs to the dispatch
-                                  registers, so these inputs now need a
-                                  minimum delay of 11.2 ps outside the block
-Slew                       P10    100 pins over 320 ps at SS, worst the
-                                  output ``rf_wr_data[268]`` at 367.9 ps
-Top IR drop on VDD         P10    2.22% against 2%
-Routing at the south edge  P10    346 router markers, 37 DRC markers and 20
-                                  LVS shorts between register-file nets, where
-                                  each column's 438 ports stand two M7 tracks
-                                  apart
-Flat timing, both levels   P10,   setup -87.4 ps at SS, hold -23.3 ps at FF,
-                           T7     on paths inside the top
-Tile setup and slew        T7     -55.9 ps at SS, 15 pins over the slew limit
-                                  by up to 16 ps
-Sustained workload         P10    3.895 ops per cycle against 4.0 (bench)
+Top setup                  P12b   -133.4 ps at SS over 784 endpoints, from
+                                  the ready lookup to the tiles of the end
+                                  columns (0, 3, 4 and 7)
+Top hold                   P12b   -2.5 ps at FF on one endpoint, from
+                                  ``rn_disp_dest[0]`` to a dispatch register,
+                                  so that input needs a minimum delay of
+                                  2.5 ps outside the block
+Slew                       P12b   243 pins over 320 ps at SS, worst a bus
+                                  repeater's input at 431.1 ps
+Routing at the south edge  P12b   15 router markers, 2 DRC markers and 1 LVS
+                                  short, where seven register-file nets touch
+                                  the tiles' M6 supply 6 um from the edge
+Flat timing, both levels   P12b,  setup -128.6 ps at SS, hold -27.1 ps at SS
+                           T15    and -22.6 ps at FF, on paths inside the top
+Tile setup and slew        T15    -34.0 ps at SS, 15 pins over the slew limit,
+                                  worst 356.0 ps
+Sustained workload         P12b   3.895 ops per cycle against 4.0 (bench)
 Release                    \-     no clean-checkout sign-off of both levels
 =========================  =====  =============================================
 
-The routed ECO, which repairs hold and slew, has not run on P10. The fix for
-the routing at the south edge needs more room along that edge or buffers at
-it, either of which changes the register-file pins of section 2.2.
+The routed ECO, which repairs hold and slew and reroutes the south edge's
+nets, has not finished on P12b or T15.

@@ -207,3 +207,40 @@ databases and a top run without the tiles' power, and makes
 * The tiles' own inputs in shift are held at 0 in the tile's run, while
   at the top they follow the top's logic.
 * Current density (EM) is not judged in either mode.
+
+5. Runs T15 and P12b
+====================
+
+``make check-ir`` ran again on the final databases of tile run T15 and top
+run P12b, with the top's function-mode drop taken from sign-off's power and
+IR checks run after the tile's own run (``--out build/signoff/eider_rs_power``,
+each tile at its 9.378 mW). The shift simulations and the solver are those
+of the sections above. The figures at the measured power are listed below.
+
+======  ========  ==========  ==========================  ==========================
+Level   Mode      Power mW    VDD, worst point            VSS, worst point
+======  ========  ==========  ==========================  ==========================
+Tile    function  9.38        0.33% at ``input1307``      0.37% at ``input1303``
+Tile    shift     3.20        0.03% at a slot's clock     0.04% at an entry's clock
+                              buffer                      buffer
+Top     function  113.3       1.13% at ``bus_2192515``    1.13% at ``bus_2512547``
+                              (301.6, 91.0)               (300.6, 91.3)
+Top     shift     30.9        0.29% at tile 2's node      0.28% at tile 1's node
+======  ========  ==========  ==========================  ==========================
+
+At 1.25 times the power of each mode, the budget check gives the sums below,
+all within 3%.
+
+========  ====  ==========  ==========  ==========  ==========
+Mode      Rail  Tile        Top         Sum         Margin
+========  ====  ==========  ==========  ==========  ==========
+function  VDD   0.409%      1.414%      1.823%      1.177%
+function  VSS   0.463%      1.410%      1.873%      1.127%
+shift     VDD   0.035%      0.359%      0.395%      2.606%
+shift     VSS   0.047%      0.349%      0.396%      2.604%
+========  ====  ==========  ==========  ==========  ==========
+
+The top's worst point in function mode moved from the line of port buffers
+at the south edge (P10, 2.22% in sign-off) to bus repeaters in the spine's
+lower rows, once the edge cells took sixteen rows. The six bad-input cases of
+``tests/cases/ir_cases.py`` failed as they must in the same run.
