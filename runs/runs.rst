@@ -414,9 +414,9 @@ also keeps swapped scan flops in their placement regions and frees the load
 pipes' logic; it lost 58 ps of clock arrival at the load pipes' cycle
 counter and was not routed. P12b keeps P10's placement up to the scan
 stitch. Its detailed route ended at 15 markers in 1 h 15 min on eight
-threads, and its final database, finished on T15's views, is the top's
-whole sign-off run of this record; its routed ECO repaired to -78.3 ps by
-estimate and did not finish its route. P13 put the lookup's bus repeaters
+threads, and its final database, finished on T15's views, is the one
+signed off; its routed ECO repaired to -78.3 ps by estimate and did not
+finish its route. P13 put the lookup's bus repeaters
 in the spine's middle rows and was stopped at global route, whose figures
 in the table are before repair. T15 is routed in detail with 0 markers and
 is the tile's final database; its routed ECO (T15E1) repaired by estimate
