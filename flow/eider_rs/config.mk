@@ -82,6 +82,10 @@ export RENAME_SPAN      = 160.0
 export PORT_GROUPS      = 10
 export REGION_DENSITY   = 0.5
 export REGION_MIN_WIDTH = 20.0
+# Side (um) of the square region at the spine's centre for the cycle
+# bits and the cancel union (floorplan.tcl).
+export LOOKUP_REGION_SIDE = 12.0
+export LOOKUP_CELLS       = u_load/cycle_bit* u_ready_table/cancel_late_q*
 
 # ========================= Taps and scan ===========================
 export TAP_DISTANCE     = 25
@@ -171,6 +175,10 @@ export GRT_ITERATIONS         = 5
 # M2 to M6 have no capacity in the tile rows up to this gap (um) short
 # of the tiles' pin edge (corners.tcl).
 export TILE_ROW_GAP           = 1.2
+# The global router builds its grid on a copy of the tile's abstract
+# without the M6 obstruction, with M6 over the tiles given no capacity
+# (corners.tcl); 0 leaves it the abstract.
+export TILE_ROUTER_COPY       = 1
 export ROUTE_THREADS          = 8
 # Last pass of the detailed route, counted from 0 (so 14 passes). P8's
 # route on ten threads went from 98,140 markers to 1,371 in 13 passes

@@ -98,7 +98,7 @@ proc block_tile_rows {} {
     set south_top [$die yMin]
     set north_bottom [$die yMax]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "eider_tile"} {
+        if {![string match eider_tile* [[$inst getMaster] getName]]} {
             continue
         }
         set box [$inst getBBox]
@@ -115,12 +115,119 @@ proc block_tile_rows {} {
         [list $x0 [expr {double([$die yMin]) / $dbu}] $x1 [expr {double($south_top - $gap) / $dbu}]] \
         [list $x0 [expr {double($north_bottom + $gap) / $dbu}] $x1 [expr {double([$die yMax]) / $dbu}]]]
     set first [string range $::env(MIN_ROUTING_LAYER) 1 end]
+    if {$::env(TILE_ROUTER_COPY)} {
+        foreach inst [$block getInsts] {
+            if {[string match eider_tile* [[$inst getMaster] getName]]} {
+                set box [$inst getBBox]
+                set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                set_global_routing_region_adjustment $region -layer M6 -adjustment 1.0
+            }
+        }
+        puts "No capacity on M6 over the tiles"
+    }
     foreach region $regions {
         for {set index $first} {$index <= 6} {incr index} {
             set_global_routing_region_adjustment $region -layer M$index -adjustment 1.0
         }
         puts [format "No capacity on M%d to M6 in %.3f %.3f %.3f %.3f" $first {*}$region]
     }
+}
+
+# ========================= The tiles as the global router sees them
+# The global router takes the tiles' M6 obstruction as blocking five of
+# the nine M7 tracks of every gcell above them as well: with T15's
+# abstract it counts 1,719,492 track-gcells on M7, 2,693,117 with the
+# tiles' M6 obstruction left out, which is what the straps leave. Short
+# of M7 over the tiles, it put P15's file nets on M5 and M6 inside the
+# tiles (8,438 tracks of overflow in the tile rows), where the detailed
+# route left its 121 markers. While the global router builds its grid,
+# each tile takes the master of a copy of the abstract without the M6
+# obstruction, and M6 gets no capacity over the tiles instead (an
+# adjustment of 1.0 over each tile); every other layer and pin is the
+# abstract's. The tiles take their own master back before any timing,
+# so that only the router's capacities see the copy. TILE_ROUTER_COPY
+# = 0 leaves the abstract to the router.
+proc tile_router_master {} {
+    set db [ord::get_db]
+    set copy [$db findMaster eider_tile_router]
+    if {$copy ne "NULL"} {
+        return $copy
+    }
+    set stream [open $::env(TILE_LEF)]
+    set text [read $stream]
+    close $stream
+    set start [string first "  OBS" $text]
+    set end [string first "  END" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "tile_router_master: no OBS section in $::env(TILE_LEF)"
+    }
+    set obs [string range $text $start [expr {$end - 1}]]
+    set kept [regsub -all {\n\s*LAYER M6 ;(\n\s*RECT[^\n]*)+} $obs "" stripped]
+    if {$kept != 1} {
+        error "tile_router_master: $kept M6 obstructions in $::env(TILE_LEF), one expected"
+    }
+    set text [string replace $text $start [expr {$end - 1}] $stripped]
+    if {[regsub -line {^MACRO eider_tile$} $text {MACRO eider_tile_router} text] != 1
+            || [regsub -line {^END eider_tile$} $text {END eider_tile_router} text] != 1} {
+        error "tile_router_master: no MACRO eider_tile in $::env(TILE_LEF)"
+    }
+    set path [file join [file dirname $::env(STAGE_OUTPUT)] eider_tile_router.lef]
+    set stream [open $path w]
+    puts -nonewline $stream $text
+    close $stream
+    read_lef -library $path
+    set copy [$db findMaster eider_tile_router]
+    if {$copy eq "NULL"} {
+        error "tile_router_master: $path gave no master"
+    }
+    # The timer checks the copy's arcs against the tile's when a master
+    # is swapped, so the copy gets the tile's view of each corner under
+    # its own name.
+    foreach corner $::env(TOP_CORNERS) {
+        set view $::env(TILE_LIB_[string toupper $corner])
+        set stream [open $view]
+        set text [read $stream]
+        close $stream
+        if {[regsub {library \(([^)]*)\)} $text {library (\1_router)} text] != 1
+                || [regsub {cell \("?eider_tile"?\)} $text {cell ("eider_tile_router")} text] != 1} {
+            error "tile_router_master: no library or cell eider_tile in $view"
+        }
+        set lib [file join [file dirname $::env(STAGE_OUTPUT)] eider_tile_router_$corner.lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+        read_liberty -corner $corner $lib
+    }
+    return $copy
+}
+
+# Every tile takes the router's copy (1) or its own master (0)
+proc tiles_for_router {on} {
+    if {!$::env(TILE_ROUTER_COPY)} {
+        return
+    }
+    set db [ord::get_db]
+    if {$on} {
+        set from [$db findMaster eider_tile]
+        set to [tile_router_master]
+    } else {
+        set from [$db findMaster eider_tile_router]
+        set to [$db findMaster eider_tile]
+        if {$from eq "NULL"} {
+            return
+        }
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] eq $from} {
+            if {![$inst swapMaster $to]} {
+                error "tiles_for_router: [$inst getName] kept [$from getName]"
+            }
+            incr count
+        }
+    }
+    puts "Tiles on [$to getName]: $count"
 }
 
 # ========================= Fanout ==================================

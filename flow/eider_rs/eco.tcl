@@ -32,6 +32,10 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set nets_before {}
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+}
 
 # The repair re-estimates each net that it changes. Without a source of
 # estimates it falls back to wire-load models (EST-0027), and the changed
@@ -122,21 +126,68 @@ if {[file exists $::env(STAGE_REPORTS)/5_2_route_drc.rpt]} {
 }
 
 # Each pin of a net to reroute is connected again, which marks the net
-# for the incremental router.
+# for the incremental router. The router takes up only nets that it
+# knows: a net that the repair created before the incremental route
+# began got no guides and no wires (P15E: the 718 nets of the new
+# buffers, open in sign-off's LVS). Each such net is therefore made
+# again inside the incremental route, under its own name, with its pins
+# moved over to it.
 set_global_routing_layers
+tiles_for_router 1
 global_route -start_incremental -allow_congestion
+set remade 0
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $nets_before $name]} {
+        set fresh [odb::dbNet_create $block ${name}_eco_remade]
+        $fresh setSigType [$net getSigType]
+        foreach pin [$net getITerms] {
+            $pin disconnect
+            $pin connect $fresh
+        }
+        foreach pin [$net getBTerms] {
+            $pin disconnect
+            $pin connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
+        dict set touched $name $fresh
+        incr remade
+        continue
     }
     foreach pin [$net getITerms] {
         $pin disconnect
         $pin connect $net
     }
 }
-puts "ECO nets: [dict size $touched] routed again, $markers of them for router markers"
+puts "ECO nets: [dict size $touched] routed again, $markers of them for router markers, $remade made again"
 global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt -allow_congestion
+tiles_for_router 0
 global_connect
+
+# Every net with two pins or more has wires or guides now, or the
+# detailed route would leave it open without a message.
+proc unwired_nets {with_guides} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {$with_guides && [llength [$net getGuides]] > 0} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+set unguided [unwired_nets 1]
+if {[llength $unguided] > 0} {
+    error "ECO: [llength $unguided] nets have neither wires nor guides, first [lrange $unguided 0 4]"
+}
 
 # ========================= Detailed route ==========================
 # The global router's layers reach M8; signals stop at M7.
@@ -170,6 +221,7 @@ proc clear_around {iterm} {
             }
         }
     }
+    tiles_for_router 1
     global_route -start_incremental -allow_congestion
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
@@ -181,6 +233,7 @@ proc clear_around {iterm} {
         }
     }
     global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_access_congestion.rpt -allow_congestion
+    tiles_for_router 0
     return [dict size $nets]
 }
 
@@ -206,6 +259,12 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
         error "$message: no pin $pin_name"
     }
     puts "No access point at $pin_name: [clear_around $iterm] nets around it rerouted"
+}
+
+# A net with two pins or more and no wires is open
+set open [unwired_nets 0]
+if {[llength $open] > 0} {
+    error "ECO: [llength $open] nets left without wires by the detailed route, first [lrange $open 0 4]"
 }
 
 save_stage $::env(STAGE_OUTPUT)

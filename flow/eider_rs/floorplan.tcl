@@ -193,13 +193,22 @@ proc master_area {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set regions {
-    west   {u_axi/* u_counters/*}
-    centre {u_dispatch/* u_ready_table/* u_reset/* credit_q*}
-    east   {u_load/*}
-}
+# The load unit's decoded cycle bits and the ready table's cancel union
+# feed the lookup of every entry, whose outputs reach all eight tiles:
+# in P15 the cycle bits stood at the east end with the load unit (x =
+# 395 to 402 um) and the cancel union at 323 to 350 um, and the lookup's
+# outputs to the west tiles missed by 66.4 ps behind them. They get a
+# square region of LOOKUP_REGION_SIDE um at the spine's centre, matched
+# (LOOKUP_CELLS) ahead of their modules' regions. The scan swap makes
+# every flop anew, outside its group, so global_place.tcl puts these
+# back.
+set regions [list \
+    lookup $::env(LOOKUP_CELLS) \
+    west   {u_axi/* u_counters/*} \
+    centre {u_dispatch/* u_ready_table/* u_reset/* credit_q*} \
+    east   {u_load/*}]
 set members {}
-set area {west 0.0 centre 0.0 east 0.0}
+set area {lookup 0.0 west 0.0 centre 0.0 east 0.0}
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} {
         continue
@@ -215,6 +224,47 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The inverters and buffers that the lookup's flops drive go with them:
+# left in the load unit's region, they drew the flops' outputs out to
+# the east end and back (P16: four wire buffers on each cycle bit).
+set followers {}
+foreach inst [dict get $members lookup] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set other [$load getInst]
+            if {$other ne $inst && [$load isInputSignal] && [$other getGroup] eq "NULL"
+                    && [regexp {^(INV|BUF)} [[$other getMaster] getName]]} {
+                lappend followers $other
+            }
+        }
+    }
+}
+set followers [lsort -unique $followers]
+dict for {region list} $members {
+    if {$region eq "lookup"} {
+        continue
+    }
+    set kept {}
+    foreach inst $list {
+        if {$inst in $followers} {
+            dict set area $region [expr {[dict get $area $region] - [master_area [$inst getMaster]]}]
+        } else {
+            lappend kept $inst
+        }
+    }
+    dict set members $region $kept
+}
+foreach inst $followers {
+    if {$inst ni [dict get $members lookup]} {
+        dict lappend members lookup $inst
+        dict set area lookup [expr {[dict get $area lookup] + [master_area [$inst getMaster]]}]
+    }
+}
+puts "Lookup region: [llength $followers] inverters and buffers follow its flops"
+
 set spine_span [expr {($spine_y1 - $spine_y0) / double($dbu)}]
 set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
 proc end_width {area height} {
@@ -225,11 +275,25 @@ set bounds [dict create \
     centre [list [expr {$centre_x - $::env(RENAME_SPAN) / 2.0}] [expr {$centre_x + $::env(RENAME_SPAN) / 2.0}]] \
     east   [list [expr {$core_x1 - [end_width [dict get $area east] $spine_span]}] $core_x1]]
 
+set side $::env(LOOKUP_REGION_SIDE)
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2.0 / $dbu}]
+dict set bounds lookup [list [expr {$centre_x - $side / 2.0}] [expr {$centre_x + $side / 2.0}] \
+    [expr {$spine_mid - $side / 2.0}] [expr {$spine_mid + $side / 2.0}]]
 dict for {region span} $bounds {
-    lassign $span x0 x1
+    lassign $span x0 x1 y0 y1
+    if {$y0 eq ""} {
+        set y0 $spine_y0
+        set y1 $spine_y1
+    } else {
+        set y0 [expr {round($y0 * $dbu)}]
+        set y1 [expr {round($y1 * $dbu)}]
+    }
+    if {[llength [dict get $members $region]] == 0} {
+        error "Region $region: no cells match [dict get $regions $region]"
+    }
     set guide [odb::dbRegion_create $block $region]
     $guide setRegionType SUGGESTED
-    odb::dbBox_create $guide [expr {round($x0 * $dbu)}] $spine_y0 [expr {round($x1 * $dbu)}] $spine_y1
+    odb::dbBox_create $guide [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1
     set group [odb::dbGroup_create $guide $region]
     foreach inst [dict get $members $region] {
         $group addInst $inst

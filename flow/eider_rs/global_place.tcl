@@ -13,6 +13,31 @@ buffer_ports -inputs -outputs
 # ========================= Bus repeaters ===========================
 source $::env(TOP_SCRIPTS)/buses.tcl
 
+# ========================= Lookup region ===========================
+# The scan swap made each flop anew, outside its group; the flops of
+# the lookup's region (floorplan.tcl) go back into it.
+set block [ord::get_db_block]
+set lookup [$block findGroup lookup]
+if {$lookup ne "NULL"} {
+    set back 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        foreach pattern $::env(LOOKUP_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                $lookup addInst $inst
+                incr back
+                break
+            }
+        }
+    }
+    if {[llength [$lookup getInsts]] == 0} {
+        error "Lookup region: no cells match $::env(LOOKUP_CELLS)"
+    }
+    puts "Lookup region: $back cells put back, [llength [$lookup getInsts]] in all"
+}
+
 # ========================= Global placement ========================
 # The stock density penalty made the placer diverge (GPL-0307) in the
 # spine, with the wire length up by a quarter in one step. PLACE_OPTIONS

@@ -67,9 +67,22 @@ if {$::env(LAYERED_BUS_PINS) ne ""} {
 }
 puts "Bus nets on the upper layers: [llength $layered]"
 
+# The router's copy of the tile is read before the pin access, which
+# must know both masters for the swaps.
+if {$::env(TILE_ROUTER_COPY)} {
+    tile_router_master
+}
 pin_access
+tiles_for_router 1
 global_route -congestion_report_file $congestion -congestion_iterations $::env(GRT_ITERATIONS) \
     -allow_congestion -verbose
+tiles_for_router 0
+# The swaps leave the tiles' nets marked for new estimates, which the
+# incremental repair below refuses (EST-0104) until an estimate from the
+# placement clears the marks.
+if {$::env(TILE_ROUTER_COPY)} {
+    estimate_parasitics -placement
+}
 estimate_parasitics -global_routing
 puts [timing_line "Global route"]
 

@@ -9,15 +9,27 @@
 read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 
-set released 0
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
+# The lookup's region (the cycle bits and the cancel union, at the
+# spine's centre) holds through the placement below, which otherwise
+# pulls them back to their drivers at the east end, and is released
+# before legalization.
+proc release_regions {keep} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach group [$block getGroups] {
+        if {[$group getName] ni $keep} {
+            odb::dbGroup_destroy $group
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[$region getName] ni $keep} {
+            odb::dbRegion_destroy $region
+            incr released
+        }
+    }
+    return $released
 }
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-    incr released
-}
-puts "Regions released: $released"
+puts "Regions released: [release_regions lookup]"
 
 # The ready table's cells stand apart by READY_TABLE_PADDING sites a
 # side. Packed at the placer's density, its logic took up to five
@@ -38,6 +50,7 @@ if {$::env(DISPATCH_PADDING) > 0} {
 }
 
 global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
+puts "Regions released: [release_regions {}]"
 detailed_placement
 
 write_db $::env(STAGE_OUTPUT)
