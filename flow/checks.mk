@@ -42,6 +42,8 @@ endef
 define target_steps
 	$(call check_step,targets,$(CHECK_OPENROAD) scripts/check_targets.tcl)
 	$(call check_step,top_floorplan,env CHECK_DB=$(TOP_BUILD)/final/6_final.odb $(CHECK_OPENROAD) scripts/check_top_floorplan.tcl)
+	$(call check_step,eco_unwired,env ECO_NETS_DB=$(TOP_BUILD)/final/6_final.odb ECO_NETS_OUT=$(CHECKS)/eco_unwired \
+	    bash tests/cases/eco_unwired_fails.sh)
 endef
 
 # The grid check reads the committed description before the pages

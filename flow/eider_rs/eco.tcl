@@ -169,21 +169,7 @@ global_connect
 
 # Every net with two pins or more has wires or guides now, or the
 # detailed route would leave it open without a message.
-proc unwired_nets {with_guides} {
-    set names {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-            continue
-        }
-        if {$with_guides && [llength [$net getGuides]] > 0} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend names [$net getName]
-        }
-    }
-    return $names
-}
+source $::env(TOP_SCRIPTS)/nets.tcl
 set unguided [unwired_nets 1]
 if {[llength $unguided] > 0} {
     error "ECO: [llength $unguided] nets have neither wires nor guides, first [lrange $unguided 0 4]"
