@@ -174,6 +174,7 @@ $(BUILD_DIR)/5_2_route_slow.spef: $(call stamp,$(TOP_SCRIPTS)/extract.tcl $(FLOW
 	    $(OPENROAD) $(TOP_SCRIPTS)/extract.tcl > $(LOGS)/5_2_extract.log 2>&1
 
 $(eval $(call back_end_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(BUILD_DIR)/5_2_route.odb,eco,$(BUILD_DIR)/5_2_route_slow.spef,$(ROUTE_THREADS)))
+$(BUILD_DIR)/5_3_eco.odb: $(call stamp,$(TOP_SCRIPTS)/nets.tcl)
 
 # Fill, DEF, netlist and SPEF of each corner come with the database
 # TOP_ECO=0 writes it from the detailed route, without the routed ECO.
