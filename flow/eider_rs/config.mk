@@ -193,6 +193,9 @@ export DETAIL_ROUTE_ITERATIONS = 13
 # would also take on the markers that the bounded route leaves, so
 # TOP_ECO=1 on make's command line puts it in.
 export TOP_ECO                = 0
+# The routed ECO gives the lookup's launching flops the earliest of
+# their leaf clock nets (eco.tcl).
+export LOOKUP_EARLY_LEAF      = 0
 # Each Vt flavour has its own implant, so fill comes in all three: the
 # clock gate and the port drivers are RVT (DPL-0050 without RVT fill).
 export TOP_FILL_CELLS         = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

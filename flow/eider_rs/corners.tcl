@@ -152,6 +152,11 @@ proc tile_router_master {} {
     set db [ord::get_db]
     set copy [$db findMaster eider_tile_router]
     if {$copy ne "NULL"} {
+        # A database saved after the global route holds the copy's
+        # master already; its views are read once a session.
+        if {[llength [get_lib_cells -quiet */eider_tile_router]] == 0} {
+            tile_router_views
+        }
         return $copy
     }
     set stream [open $::env(TILE_LEF)]
@@ -181,9 +186,14 @@ proc tile_router_master {} {
     if {$copy eq "NULL"} {
         error "tile_router_master: $path gave no master"
     }
-    # The timer checks the copy's arcs against the tile's when a master
-    # is swapped, so the copy gets the tile's view of each corner under
-    # its own name.
+    tile_router_views
+    return $copy
+}
+
+# The timer checks the copy's arcs against the tile's when a master is
+# swapped (and crashes on a master without them), so the copy gets the
+# tile's view of each corner under its own name.
+proc tile_router_views {} {
     foreach corner $::env(TOP_CORNERS) {
         set view $::env(TILE_LIB_[string toupper $corner])
         set stream [open $view]
@@ -199,7 +209,6 @@ proc tile_router_master {} {
         close $stream
         read_liberty -corner $corner $lib
     }
-    return $copy
 }
 
 # Every tile takes the router's copy (1) or its own master (0)

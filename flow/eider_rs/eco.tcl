@@ -26,6 +26,54 @@ if {![misses]} {
     exit
 }
 
+# ========================= The lookup's launch clock ===============
+# The lookup's launching flops (LOOKUP_CELLS) stand within 12 um of one
+# another at the spine's centre, but the register tree can give them
+# leaf buffers whose arrivals differ: in P17 two leaves, 418 and 468 ps
+# at SS, and the later leaf's flops led the misses into tiles 0 and 4.
+# With LOOKUP_EARLY_LEAF = 1 every one of them takes the leaf net that
+# reaches its flops earliest at SS, and both leaf nets are routed again.
+set clock_nets {}
+if {$::env(LOOKUP_EARLY_LEAF)} {
+    set flops {}
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(LOOKUP_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                lappend flops $inst
+                break
+            }
+        }
+    }
+    set best ""
+    set best_arrival 1e30
+    foreach inst $flops {
+        set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+        if {$arrival < $best_arrival} {
+            set best_arrival $arrival
+            set best [[$inst findITerm CLK] getNet]
+        }
+    }
+    if {$best eq ""} {
+        error "LOOKUP_EARLY_LEAF: no flop matches $::env(LOOKUP_CELLS)"
+    }
+    set moved 0
+    foreach inst $flops {
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        if {$net ne $best} {
+            dict set clock_nets [$net getName] $net
+            $pin disconnect
+            $pin connect $best
+            incr moved
+        }
+    }
+    if {$moved} {
+        dict set clock_nets [$best getName] $best
+    }
+    puts [format "Lookup launch clock: %d of %d flops moved to %s (%.1f ps at SS)" \
+        $moved [llength $flops] [$best getName] $best_arrival]
+}
+
 # ========================= Edits ===================================
 # Every cell keeps its place but those that the repair adds or resizes.
 set before {}
@@ -110,6 +158,10 @@ foreach inst $changed {
             dict set touched [$net getName] $net
         }
     }
+}
+# The leaf nets of the lookup's launch clock go too
+dict for {name net} $clock_nets {
+    dict set touched $name $net
 }
 # Nets with a marker of the detailed route go too
 set markers 0
