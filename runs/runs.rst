@@ -55,6 +55,11 @@ T15V   tile    9015426      routed ECO      -29.4 est -95.8 est  -5.8 est  0    
 P15    top     dd6457e      global route    -6.1      -7.8       +11.2 FF  8,566      \-        29,543   125,257
 P15    top     dd6457e      routed, final   -66.4     -4,909.0   -3.7 FF   8,566      121       29,543   125,257
 P15E   top     dd6457e      routed ECO      -46.6     -2,579.9   +7.6 FF   8,566      105       30,261   125,257
+P15G   top     dd6457e      global route    +2.4      0.0        +17.0 FF  0          \-        29,394   125,257
+P15E2  top     dd6457e      routed ECO      -58.4     -3,472.7   +13.6 FF  8,566      106       30,261   125,257
+P16    top     dd6457e      global route    -68.0     -5,437.4   +20.0 FF  0          \-        30,477   125,257
+P17    top     dd6457e      global route    +0.8      0.0        +11.0 FF  0          \-        29,687   125,257
+P17    top     dd6457e      routed, final   -82.2     -6,046.5   -1.0 FF   0          0         29,687   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -460,3 +465,13 @@ markers, but sign-off's LVS found the 718 nets of its new buffers open
 (no wires and no guides), so its row's figures leave those wires out and
 it is not taken. T15V tried Vt swaps alone on T15's route (record
 ``tile_placement.rst``, section 5) and was stopped before its route.
+
+P15G routes P15's clock-tree database globally on the router's copy of
+the tile, which counts M7 over the tiles in full (record
+``top_spine_plan.rst``, section 12): no overflow; its detailed route
+was stopped in its eleventh pass at 99 markers. P15E2 runs the routed
+ECO on P15's route with the nets of its new cells made again inside the
+incremental global route: sign-off's LVS finds no open net. P16 is the
+first placement by the flow with the lookup's region, which left the
+cycle bits' inverters at the east end; P17 takes them into the region.
+P17's detailed route ended at 0 markers.

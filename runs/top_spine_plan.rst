@@ -638,8 +638,8 @@ above therefore leave out the wires of those nets, and the ECO stays off
 (TOP_ECO = 0). Flat timing on P15E (setup -86.8 ps, hold +2.0 ps at FF)
 has the same gap.
 
-11. Open
-========
+11. Open after P15E
+===================
 
 - The lookup's outputs to tile 4 (-46.6 ps in P15E) start at the load
   unit's ``cycle_bit`` registers, some 280 um east of tile 4's pins. A
@@ -667,3 +667,96 @@ has the same gap.
   ahead of the repair or by routing them globally afterwards, before its
   result can be read. It also left the tile rows' markers as it found
   them (105), since it routed their nets again on the same guides.
+
+12. The router's count over the tiles, the ECO's new nets and the lookup's region (P15G to P17)
+===============================================================================================
+
+The router's count of M7 over the tiles was read at its cause on P15's
+clock-tree database, with global routes of the same netlist and
+settings in scratch sessions (``global_route -congestion_iterations 0
+-verbose``), changing one thing at a time:
+
+=========================================  ============  ============
+Routing resources, track-gcells            M6            M7
+=========================================  ============  ============
+T15's abstract (P15)                       1,166,597     1,719,492
+M7 straps taken out                        1,166,597     2,100,426
+Tiles taken out                            3,262,621     2,693,117
+Tile abstract without its M6 obstruction   1,950,449     2,693,117
+=========================================  ============  ============
+
+With every signal net but 50 taken out, the gcells over the tiles
+read 5 of their 9 M7 tracks used, and those over the spine none, straps
+aside: the router takes the tiles' M6 obstruction as blocking five of
+the nine M7 tracks of every gcell above it. Without it M7 keeps what
+the straps leave (21%).
+
+The flow (``corners.tcl``, ``tile_router_master`` and
+``tiles_for_router``) therefore gives the global router a copy of the
+tile's abstract without the M6 obstruction: the tiles take the copy's
+master while the router builds its grid and take their own back before
+any timing, and M6 gets no capacity over each tile instead (an
+adjustment of 1.0 over the tile). The copy has the tile's views of each
+corner under its own name, since the timer compares the two masters'
+arcs when one is swapped for the other (it crashed on a master without
+them), and the copy is read before the pin access, which must know both
+masters. The swaps leave the tiles' nets marked for new estimates,
+which the incremental repair refuses (EST-0104) until an estimate from
+the placement clears them. The routed ECO uses the copy in its
+incremental route too.
+
+The routed ECO's open nets (section 10) were read the same way: on
+P15's routed database, a net that a scratch session made before
+``global_route -start_incremental`` got no guides although its pins
+were connected again inside the incremental route, and a net made inside
+it got three. The ECO now makes each net that the repair created again
+inside the incremental route, under its own name, with its pins moved to
+it, and stops with an error if any net of two pins or more is left with
+neither wires nor guides before the detailed route, or without wires
+after it (``flow/eider_rs/nets.tcl``). ``tests/cases/eco_unwired_fails.sh``
+runs that guard on a final database and on a copy with one net's wires
+and guides taken away: on P15E2's database it finds none and then that
+net alone, and on P15E's it fails on the 718 nets.
+
+Results, each from P15's placement or from this flow's placement
+(P16, P17), with the flow's stage reports:
+
+- P15G takes P15's clock-tree database and routes it globally on the
+  router's copy: no overflow (P15: 8,566, all in the tile rows); setup
+  -78.3 ps before repair and +2.4 ps after (stage report, TNS 0, hold
+  +17.0 ps at FF), where P15 read -71.8 and -6.1 ps. Its detailed route
+  fell faster than P15's (99 markers after ten passes against 547) but
+  its eleventh pass had worked 30 minutes on one spot when the run was
+  stopped, after 92 minutes on eight threads shared with P17's route.
+- P15E2 runs the routed ECO, with its new nets made again, on P15's
+  route: 718 nets made again, 106 router markers, setup -58.4 ps and hold
+  +13.6 ps at FF by the flow's report. Sign-off on it (``--only
+  lvs,routing,electrical,slack``): LVS finds no open net (P15E: 718) and
+  3 shorts; setup -58.4 ps at SS over 196 endpoints, every hold item
+  passes, 1 slew pin at 323.9 ps, and the routing check's shorts (73 on
+  M5 to M7) are P15's file nets in the tile rows, whose guides came from
+  P15's global route.
+- P16 places the design with this flow and the lookup's region: at
+  global route -85.6 ps before repair and -68.0 ps after (TNS -5,427.6
+  ps). Its worst path starts at a cycle bit in the region and runs out
+  through four wire buffers to the load unit's inverter behind it, which
+  stayed at the east end with the load unit, and back to the ready
+  table.
+- P17 puts the inverters and buffers that the region's flops drive into
+  the region too (8 inverters): after the clock tree +7.4 ps (P15
+  +0.6, P16 -8.4); at global route -40.5 ps before repair (TNS -575.2
+  ps) and +0.8 ps after (hold +11.0 ps at FF), with no overflow. Its
+  detailed route reached **0 markers** in 14 passes (45,211, 9,194,
+  8,444, 1,546, 484, 255, 127, 122, 121, 103, 54, 4, 4, 0) in 58 min on
+  eight threads, the first clean route of the top. The final database
+  reads setup -82.2 ps at SS (TNS -6,046.5 ps), hold -1.0 ps at FF and
+  +11.0 ps at SS, setup +148.1 ps at FF, 29,687 cells (14,419 buffers),
+  SLVT 12.5%.
+
+P17's misses start at the lookup's launching flops: the 24 flops of the
+region hang on two leaf buffers of the register tree, 8 on one that
+reaches them at 418 ps at SS and 16 on one at 468 ps, and the later
+leaf's flops lead (cancel union bit 14 to tile 4's ``disp_src_mask``,
+-82.2 ps, with the tile's clock pin at 220.1 ps). The routed ECO now
+moves them all to the earlier leaf when ``LOOKUP_EARLY_LEAF`` is 1, and
+routes both leaf nets again (``flow/eider_rs/eco.tcl``).
