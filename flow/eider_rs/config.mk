@@ -188,14 +188,14 @@ export ROUTE_THREADS          = 8
 # a pass. The route stops there so that its database is written; the
 # markers left stand in the route's report.
 export DETAIL_ROUTE_ITERATIONS = 13
-# The routed ECO repairs timing on extracted wires and routes its
-# changes again. It has not yet run on a routed top, and its route
-# would also take on the markers that the bounded route leaves, so
-# TOP_ECO=1 on make's command line puts it in.
+# The routed ECO repairs slew, setup and hold on the extracted wires
+# and routes its changes again (eco.tcl). The final database is written
+# from the detailed route (P17); TOP_ECO=1 on make's command line puts
+# the ECO in (P17C).
 export TOP_ECO                = 0
 # The routed ECO gives the lookup's launching flops the earliest of
 # their leaf clock nets (eco.tcl).
-export LOOKUP_EARLY_LEAF      = 0
+export LOOKUP_EARLY_LEAF      = 1
 # Each Vt flavour has its own implant, so fill comes in all three: the
 # clock gate and the port drivers are RVT (DPL-0050 without RVT fill).
 export TOP_FILL_CELLS         = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
