@@ -5,18 +5,18 @@ eider_rs,bench_ready_issue_cycles,4
 eider_rs,bench_sustained_ipc,3.895
 eider_rs,bench_workload_end_ns,3920.2
 eider_rs,bench_workload_start_ns,372.204
-eider_rs,cell_area_um2,5267.13
+eider_rs,cell_area_um2,5273.02
 eider_rs,core_area_um2,122050
 eider_rs,die_area_um2,125257
 eider_rs,excepted_endpoints,32
 eider_rs,exceptions,3
-eider_rs,hold_slack_ns,-0.003682
+eider_rs,hold_slack_ns,-0.001092
 eider_rs,period_ns,1.176
-eider_rs,power_mw,119.864
-eider_rs,setup_slack_ns,-0.066364
+eider_rs,power_mw,119.508
+eider_rs,setup_slack_ns,-0.08224
 eider_rs,synth_cells,16972
 eider_rs,timed_endpoints,30710
-eider_rs,wire_length_um,1.58243e+06
+eider_rs,wire_length_um,1.55642e+06
 eider_tile,bench_cycles,3534
 eider_tile,bench_peak_issue,8
 eider_tile,bench_ready_issue_cycles,4

@@ -760,3 +760,24 @@ leaf's flops lead (cancel union bit 14 to tile 4's ``disp_src_mask``,
 -82.2 ps, with the tile's clock pin at 220.1 ps). The routed ECO now
 moves them all to the earlier leaf when ``LOOKUP_EARLY_LEAF`` is 1, and
 routes both leaf nets again (``flow/eider_rs/eco.tcl``).
+
+13. P17 signed off, and the routed ECO on it (P17C)
+===================================================
+
+P17's final database is the top's this time: its whole sign-off run
+(``signoff run signoff/eider_rs.toml --record -j 10``) is given in
+``runs/excerpts/top_p17_signoff.txt`` and summed up in the README. LVS
+passes (no short, no open) and the router left no marker.
+
+The routed ECO with the launch-clock move (P17C, ``TOP_ECO=1
+LOOKUP_EARLY_LEAF=1``) moved 16 of the 24 flops to the earlier leaf net
+(417.3 ps at SS); its repair estimated +2.1 ps of setup on 29 endpoints
+and +20.0 ps of hold (681 cells new or resized, 278 hold buffers, 1,352
+nets routed again, 639 of them made again). Its detailed route fell to
+592 markers in four passes and then stopped on a pin without an access
+point (DRT-1231, the scan enable of a ready-table flop); the ECO routed
+the 23 nets around it again and began the route anew, which read 53,845
+markers after its first pass. That run was stopped so that P17's
+sign-off had the memory it needed, and P17C has no final database. The
+ECO without the move (P17E) was stopped in its detailed route for the
+same reason.
