@@ -60,6 +60,7 @@ P15E2  top     dd6457e      routed ECO      -58.4     -3,472.7   +13.6 FF  8,566
 P16    top     dd6457e      global route    -68.0     -5,437.4   +20.0 FF  0          \-        30,477   125,257
 P17    top     dd6457e      global route    +0.8      0.0        +11.0 FF  0          \-        29,687   125,257
 P17    top     dd6457e      routed, final   -82.2     -6,046.5   -1.0 FF   0          0         29,687   125,257
+P17C   top     dd6457e      routed ECO      +2.1 est  0.0 est    +20.0 est 0          \-        \-       125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -474,4 +475,9 @@ ECO on P15's route with the nets of its new cells made again inside the
 incremental global route: sign-off's LVS finds no open net. P16 is the
 first placement by the flow with the lookup's region, which left the
 cycle bits' inverters at the east end; P17 takes them into the region.
-P17's detailed route ended at 0 markers.
+P17's detailed route ended at 0 markers, and its final database is the
+one signed off (record ``top_spine_plan.rst``, section 13): routing, DRC
+and LVS clean. P17C runs the routed ECO on
+P17 with the lookup's launching flops on their earlier leaf clock; its
+row gives the repair's estimate, since its detailed route stopped on a
+pin without an access point, began anew and was stopped before its end.

@@ -688,8 +688,8 @@ Tile abstract without its M6 obstruction   1,950,449     2,693,117
 With every signal net but 50 taken out, the gcells over the tiles
 read 5 of their 9 M7 tracks used, and those over the spine none, straps
 aside: the router takes the tiles' M6 obstruction as blocking five of
-the nine M7 tracks of every gcell above it. Without it M7 keeps what
-the straps leave (21%).
+the nine M7 tracks of every gcell above it. Without it M7 keeps all
+that the straps leave (they take 21%).
 
 The flow (``corners.tcl``, ``tile_router_master`` and
 ``tiles_for_router``) therefore gives the global router a copy of the
@@ -733,8 +733,8 @@ Results, each from P15's placement or from this flow's placement
   +13.6 ps at FF by the flow's report. Sign-off on it (``--only
   lvs,routing,electrical,slack``): LVS finds no open net (P15E: 718) and
   3 shorts; setup -58.4 ps at SS over 196 endpoints, every hold item
-  passes, 1 slew pin at 323.9 ps, and the routing check's shorts (73 on
-  M5 to M7) are P15's file nets in the tile rows, whose guides came from
+  passes, 1 slew pin at 323.9 ps, and the routing check's short markers
+  (8 on M5, 51 on M6, 14 on M7) are P15's file nets in the tile rows, whose guides came from
   P15's global route.
 - P16 places the design with this flow and the lookup's region: at
   global route -85.6 ps before repair and -68.0 ps after (TNS -5,427.6
@@ -777,7 +777,53 @@ nets routed again, 639 of them made again). Its detailed route fell to
 592 markers in four passes and then stopped on a pin without an access
 point (DRT-1231, the scan enable of a ready-table flop); the ECO routed
 the 23 nets around it again and began the route anew, which read 53,845
-markers after its first pass. That run was stopped so that P17's
-sign-off had the memory it needed, and P17C has no final database. The
-ECO without the move (P17E) was stopped in its detailed route for the
-same reason.
+markers after its first pass. P17C could not end before this record
+was due, so P17 was signed off instead, and P17C was stopped (at low
+priority, with 12 GB) after the sign-off's mutant compile had been killed
+for lack of memory; it has no final database. The ECO without the move
+(P17E) had been stopped in its detailed route earlier, to give P17C the
+cores.
+
+P17's whole sign-off run (52 min on ten cores) gave SIGNOFF FAIL with 21
+checks passing:
+
+==========================  ==============================  ==============================
+Check                       P15 (T15)                       P17 (T15)
+==========================  ==============================  ==============================
+Setup at SS                 -66.4 ps, 232 endpoints         -82.2 ps, 225 endpoints
+                            (TNS 4.91 ns)                   (TNS 6.05 ns)
+Setup at TT, FF             +64.5 ps, +105.9 ps             +111.2 ps, +148.3 ps
+Hold at FF                  -3.7 ps, 4 endpoints            -1.1 ps, 1 endpoint
+Hold at SS                  +15.9 ps                        +10.9 ps
+Slew over 320 ps at SS      27 pins, worst 337.5 ps         26 pins, worst 327.8 ps
+Capacitance, port buffers   1 pin over                      pass; 1 port unbuffered
+Power, function, TT         119.9 mW                        119.5 mW
+IR drop                     1.71% / 1.41% (pass)            1.76% / 1.55% (pass)
+Routing check               26 shorts, 10 items fail        0 violations, shorts, opens
+DRC                         9 markers in 2 rules            0
+LVS                         2 shorts                        0 shorts, 0 opens
+Mutants                     pass                            compile killed (memory)
+Levels                      OPEN, on the tile's OPEN        OPEN, on the tile's OPEN
+==========================  ==============================  ==============================
+
+Routing, DRC and LVS passed every item but the one that reports a
+pending row under which nothing fails: their rows, written for P15, were
+removed after the run. The one unbuffered port (``rf_rd_data[194]``)
+is new in P17 and has not yet been read at its cause. Flat timing on P17 with T15 reads
+function setup -89.3 ps at SS (through a tile's pins), hold -10.6 ps at
+FF (+6.4 ps through the tiles' pins) and +3.2 ps at SS, and shift hold
+-1.1 ps at FF.
+
+14. Open
+========
+
+- Top setup, -82.2 ps: the lookup's launching flops take the earlier
+  leaf clock in the routed ECO (P17C), whose detailed route has to end:
+  its restart after DRT-1231 began from 53,845 markers. Clearing the
+  access-point net's neighbours before the route, or building the
+  register tree so that the lookup's flops share one leaf, would avoid
+  the restart.
+- Top hold (-1.1 ps at FF, one rename input), slew (26 ready-table and
+  bus pins, 7.8 ps over at most) and the unbuffered port: the routed ECO
+  repairs the first two (P15E2: hold +13.6 ps, one slew pin).
+- Flat timing and the tile's setup and slew, unchanged in this round.
