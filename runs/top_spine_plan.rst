@@ -802,13 +802,16 @@ IR drop                     1.71% / 1.41% (pass)            1.76% / 1.55% (pass)
 Routing check               26 shorts, 10 items fail        0 violations, shorts, opens
 DRC                         9 markers in 2 rules            0
 LVS                         2 shorts                        0 shorts, 0 opens
-Mutants                     pass                            compile killed (memory)
+Mutants                     pass                            compile killed (memory);
+                                                            pass in a run of its own
 Levels                      OPEN, on the tile's OPEN        OPEN, on the tile's OPEN
 ==========================  ==============================  ==============================
 
 Routing, DRC and LVS passed every item but the one that reports a
 pending row under which nothing fails: their rows, written for P15, were
-removed after the run. The one unbuffered port (``rf_rd_data[194]``)
+removed after the run. The mutant check, run on its own right after
+(``--only mutants``, 36 min), passed both items, with the known survivor
+on the issue counters' bit 25 among its notes. The one unbuffered port (``rf_rd_data[194]``)
 is new in P17 and has not yet been read at its cause. Flat timing on P17 with T15 reads
 function setup -89.3 ps at SS (through a tile's pins), hold -10.6 ps at
 FF (+6.4 ps through the tiles' pins) and +3.2 ps at SS, and shift hold
