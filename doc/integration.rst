@@ -9,13 +9,13 @@ behaviour and ports are given in the Eider-RS interface and register map, its
 structure in the Eider-RS block specification, and its layout in the
 Eider-RS floorplan, clocks and power grid.
 
-The figures below come from the last full layout of each level, run P15
+The figures below come from the last full layout of each level, run P17
 for the top and run T15 for the tile (Eider-RS run table), and from the
 whole sign-off run on each; where a figure was measured only on an
-earlier top, run P12b or P14b, it says so. P12b, P14b and P15 keep the
+earlier top, run P12b, P14b or P15, it says so. These runs keep the
 floorplan, pins and bumps of run P10, so figures counted on P10's database
-hold for them. Neither level is signed off. Both sign-offs are OPEN, and
-section 10 lists what is still open.
+hold for them. Neither level is signed off, and section 10 lists what is
+still open.
 
 1. Views
 ========
@@ -299,19 +299,19 @@ only at its M9 straps.
 ---------------------
 
 Power is measured by the top's sign-off on the sustained workload at TT and
-850 MHz (run P15, each tile counted at its own run's power, T15). The
+850 MHz (run P17, each tile counted at its own run's power, T15). The
 current per bump assumes that every bump carries an equal share.
 
 ===================================  ====================
 Figure                               Value
 ===================================  ====================
-Block, function                      119.9 mW
+Block, function                      119.5 mW
 The eight tiles                      75.0 mW (9.378 mW each)
-The top's own cells                  44.8 mW
+The top's own cells                  44.5 mW
 Current at 0.70 V                    171 mA
-Current per bump, measured power     8.6 mA
+Current per bump, measured power     8.5 mA
 Current per bump, 1.25 x power       10.7 mA
-Block, shift                         31.8 mW
+Block, shift                         31.6 mW
 ===================================  ====================
 
 8.3 Static IR drop
@@ -325,16 +325,17 @@ the two levels in function mode are given below.
 =====  ====  =====================  =====================  =====  =======
 Level  Run   VDD                    VSS                    Limit  Verdict
 =====  ====  =====================  =====================  =====  =======
-Top    P15   1.71% (12.0 mV)        1.41% (9.9 mV)         2.0%   pass
+Top    P17   1.76% (12.3 mV)        1.55% (10.9 mV)        2.0%   pass
 Tile   T15   0.33% (2.3 mV)         0.37% (2.6 mV)         0.4%   pass
 =====  ====  =====================  =====================  =====  =======
 
 The north and south edges' port cells stand in sixteen rows, which took the
 top's drop from P10's 2.22% to 1.13% in P12b; P14b's stronger bus
-repeaters raised it to 1.69%, and P15 reads the figure above. At 1.25
-times the power of each mode, the drops of both levels of P15 and T15 sum
-to 2.55% on VDD and 2.23% on VSS in function mode, and to 0.40% in shift
-mode, within the 3% budget (P14b: 2.52% and 2.20%).
+repeaters raised it to 1.69%, P15 read 1.71%, and P17 reads the figure
+above. At 1.25
+times the power of each mode, the drops of both levels of P17 and T15 sum
+to 2.61% on VDD and 2.41% on VSS in function mode, and to 0.40% in shift
+mode, within the 3% budget (P15: 2.55% and 2.23%).
 
 9. Routing layers
 =================
@@ -361,17 +362,19 @@ chip reaches the block only at the edge pins and, above M9, at the bumps.
 =========================
 
 Neither level has passed sign-off. The tile's whole run (T15) is SIGNOFF
-OPEN with slack and electrical open. The top's whole run (P15) is SIGNOFF
-OPEN with slack, electrical, routing, DRC, LVS, levels (on the tile's
-OPEN) and goals open. The views of run P15 therefore serve for planning
-only, and pins on the south edge may still move.
+OPEN with slack and electrical open. The top's whole run (P17) gave
+SIGNOFF FAIL: its routing, DRC and LVS checks passed every item but the
+pending rows left from P15 (removed since), its mutant check did not run
+(its compile was killed for lack of memory), and slack, electrical,
+levels (on the tile's OPEN) and goals are open. The views of run P17
+therefore serve for planning only.
 
 The figures of these notes that still rest on estimates are listed below.
 
 ==============================  =============================================
 Figure                          Basis
 ==============================  =============================================
-Power of the tiles in P15       each tile at the power of its own run (T15)
+Power of the tiles in P17       each tile at the power of its own run (T15)
                                 on the workload, not at the activity the top
                                 gives it
 Current per bump                power over the bump count, with an equal
@@ -383,29 +386,24 @@ The items below are open, each with the run that measured it.
 =========================  =====  =============================================
 Item                       Run    Figure
 =========================  =====  =============================================
-Top setup                  P15    -66.4 ps at SS over 232 endpoints: the ready
-                                  lookup's outputs to the tiles of the west
-                                  columns (0 and 4); the register-file read
-                                  data miss by 9.3 ps on two endpoints; TT
-                                  passes
-Top hold                   P15    -3.7 ps at FF on four endpoints, from the
-                                  AXI write data registers to the issue
-                                  enable, inside the block
-Slew and capacitance       P15    27 pins over 320 ps at SS, worst a bus
-                                  repeater's input at 337.5 ps; one pin over
-                                  its capacitance limit
-Routing in the tile rows   P15    121 router markers, 9 DRC markers and 2 LVS
-                                  shorts, on register-file nets over the
-                                  south tiles (P14b: 386, 67 and 19)
-Flat timing, both levels   P15,   setup -88.1 ps at SS, hold -7.6 ps at FF
-                           T15    in function mode and -3.7 ps in shift mode
+Top setup                  P17    -82.2 ps at SS over 225 endpoints: the ready
+                                  lookup's outputs to tile 4, behind launching
+                                  flops that a later leaf of the register tree
+                                  clocks; TT and FF pass
+Top hold                   P17    -1.1 ps at FF on one endpoint, from a rename
+                                  input to its dispatch register
+Slew and port buffers      P17    26 pins over 320 ps at SS, worst a ready
+                                  table input at 327.8 ps; one register-file
+                                  read data port without a buffer
+Flat timing, both levels   P17,   setup -89.3 ps at SS, hold -10.6 ps at FF
+                           T15    in function mode and -1.1 ps in shift mode
 Tile setup and slew        T15    -34.0 ps at SS, 15 pins over the slew limit,
                                   worst 356.0 ps
-Sustained workload         P15    3.895 ops per cycle against 4.0 (bench)
+Sustained workload         P17    3.895 ops per cycle against 4.0 (bench)
 Release                    \-     no clean-checkout sign-off of both levels
 =========================  =====  =============================================
 
-The routed ECO, which repairs hold and slew and reroutes the changed nets
-and those with router markers, left the nets of its new buffers unrouted
-on the top (run P15E, 718 nets open at LVS) and is not taken, and its
-detailed route stalled on T15 (T15E2).
+The top's routing, DRC and LVS are clean in P17. The routed ECO, which
+repairs setup, hold and slew on the extracted wires and moves the
+lookup's launching flops to their earlier leaf clock, has not ended a
+run on P17 (P17C), and its detailed route stalled on T15 (T15E2).

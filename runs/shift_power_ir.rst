@@ -244,3 +244,26 @@ The top's worst point in function mode moved from the line of port buffers
 at the south edge (P10, 2.22% in sign-off) to bus repeaters in the spine's
 lower rows, once the edge cells took sixteen rows. The six bad-input cases of
 ``tests/cases/ir_cases.py`` failed as they must in the same run.
+
+8. Runs T15 and P17
+===================
+
+``make grid-pages`` and ``make check-ir`` on P17's final database with T15's,
+after P17's whole sign-off run (its function-mode drop: 1.76% on VDD and
+1.55% on VSS, 119.5 mW). Shift power from the scan shift simulation: tile
+3.196 mW (0.028% on VDD, 0.038% on VSS at its own power), top 31.569 mW
+(0.289% and 0.279%). The budget at 1.25 times the power of each mode:
+
+========  ====  ========  =========  =========
+Mode      Rail  Tile      Top        Sum
+========  ====  ========  =========  =========
+function  VDD   0.4088%   2.2009%    2.6096%
+function  VSS   0.4634%   1.9429%    2.4063%
+shift     VDD   0.0352%   0.3612%    0.3964%
+shift     VSS   0.0470%   0.3484%    0.3954%
+========  ====  ========  =========  =========
+
+Every sum is within the 3% limit. The grid check passed on both databases
+(all eight tiles alike) and failed on its two disturbed copies, the drop
+solves agreed with the solver's terminal drops, and the six bad-input cases
+of ``tests/cases/ir_cases.py`` failed as they must.
