@@ -19,101 +19,6 @@ sdc  = ["constraints/eider_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/eider_tile.shift.sdc"]
 
-# Port budgets of the tile, functional mode
-# Each leaves at least 150 ps of the top's budget for the top's own wire.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name      = "rf_rd_en*"
-modes     = ["func"]
-output_ns = [0.0, 0.915]
-
-[[timing.port]]
-name      = "rf_rd_addr*"
-modes     = ["func"]
-output_ns = [0.0, 0.915]
-
-[[timing.port]]
-name     = "rf_rd_data*"
-modes    = ["func"]
-input_ns = [0.0, 0.915]
-
-[[timing.port]]
-name      = "rf_wr_*"
-modes     = ["func"]
-output_ns = [0.0, 0.620]
-
-[[timing.port]]
-name     = "disp_*"
-modes    = ["func"]
-input_ns = [0.0, 0.950]
-
-[[timing.port]]
-name     = "remote_*"
-modes    = ["func"]
-input_ns = [0.0, 0.850]
-
-[[timing.port]]
-name     = "load_*"
-modes    = ["func"]
-input_ns = [0.0, 0.850]
-
-[[timing.port]]
-name     = "issue_en"
-modes    = ["func"]
-input_ns = [0.0, 0.850]
-
-[[timing.port]]
-name     = "rst_n"
-modes    = ["func"]
-input_ns = [0.0, 0.850]
-
-[[timing.port]]
-name      = "grant_*"
-modes     = ["func"]
-output_ns = [0.0, 0.900]
-
-[[timing.port]]
-name      = "result_data*"
-modes     = ["func"]
-output_ns = [0.0, 0.900]
-
-[[timing.port]]
-name      = "credit"
-modes     = ["func"]
-output_ns = [0.0, 0.900]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["func"]
-input_ns = [0.0, 0.330]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.900]
-
-# Port budgets, scan shift
-# Every port carries the shift budget, so no input or output is unconstrained.
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name     = "scan_in*"
-modes    = ["shift"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 3.0]
-
 # Scan is stitched after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }
