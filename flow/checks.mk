@@ -148,6 +148,28 @@ check-ir:
 define signoff_steps
 	$(call check_step,tile_build,$(MAKE) --no-print-directory tile-cts-views tile-final tile-views)
 	$(call check_step,top_build,$(MAKE) --no-print-directory top-final)
-	$(call check_step,tile_signoff,signoff run signoff/eider_tile.toml -j $(CHECK_CORES) --out $(BUILD)/signoff/eider_tile)
-	$(call check_step,top_signoff,signoff run signoff/eider_rs.toml -j $(CHECK_CORES) --out $(BUILD)/signoff/eider_rs)
+	$(tile_signoff_step)
+	$(top_signoff_step)
 endef
+
+# A level's step passes only on the verdict SIGNOFF PASS
+define tile_signoff_step
+	$(call check_step,tile_signoff,bash scripts/signoff_level.sh signoff/eider_tile.toml $(BUILD)/signoff/eider_tile $(CHECK_CORES))
+endef
+
+define top_signoff_step
+	$(call check_step,top_signoff,bash scripts/signoff_level.sh signoff/eider_rs.toml $(BUILD)/signoff/eider_rs $(CHECK_CORES))
+endef
+
+# One level's sign-off run on its present layout, without rebuilding it
+.PHONY: signoff-tile signoff-top
+
+signoff-tile:
+	$(clear_status)
+	$(tile_signoff_step)
+	$(check_summary)
+
+signoff-top:
+	$(clear_status)
+	$(top_signoff_step)
+	$(check_summary)

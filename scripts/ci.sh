@@ -71,6 +71,8 @@ layout() {
 
 equivalence_cases() {
     step top_equivalence_cases tests/cases/equiv_fails.sh
+    # make signoff's level steps against each verdict
+    step signoff_verdict tests/cases/signoff_verdict_fails.sh
 }
 
 tile_function() {
@@ -100,7 +102,7 @@ wait
 # ========================= Verdicts ================================
 for name in rs_function tile_function tile_place tile_floorplan_check tile_early tile_abstract \
             top_synth top_early top_floorplan top_floorplan_check counters_unit \
-            top_equivalence top_equivalence_cases; do
+            top_equivalence top_equivalence_cases signoff_verdict; do
     code=1
     seconds=0
     if [ -f "build/ci/$name.status" ]; then
