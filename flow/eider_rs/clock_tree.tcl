@@ -219,6 +219,18 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# ========================= Lookup launch clock =====================
+# The lookup's launching flops stand within 12 um of one another, but
+# the tree builder can give them leaves whose arrivals differ (P17: 418
+# and 468 ps at SS), and the later leaf's flops then led the misses
+# into the tiles. Every one of them takes the earliest of their leaves.
+if {$::env(LOOKUP_EARLY_LEAF)} {
+    lookup_early_leaf
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+}
+
 proc arrival_line {label} {
     set line [format "%-24s" $label]
     foreach corner $::corners {

@@ -193,8 +193,8 @@ export DETAIL_ROUTE_ITERATIONS = 13
 # from the detailed route (P17); TOP_ECO=1 on make's command line puts
 # the ECO in (P17C).
 export TOP_ECO                = 0
-# The routed ECO gives the lookup's launching flops the earliest of
-# their leaf clock nets (eco.tcl).
+# The clock tree, and the routed ECO when it is put in, give the
+# lookup's launching flops the earliest of their leaf clock nets.
 export LOOKUP_EARLY_LEAF      = 1
 # Each Vt flavour has its own implant, so fill comes in all three: the
 # clock gate and the port drivers are RVT (DPL-0050 without RVT fill).

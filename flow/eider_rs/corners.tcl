@@ -346,3 +346,51 @@ proc cell_line {} {
     return [format "Cells %d (%d buffers), utilization %.1f %% of the spine rows" \
         [dict get $figures cells] [dict get $figures buffers] [dict get $figures utilization]]
 }
+
+# ========================= Lookup launch clock =====================
+# Moves every flop of LOOKUP_CELLS to the leaf net that reaches one of
+# them earliest, and returns the leaf nets that changed, by name.
+proc lookup_early_leaf {} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        foreach pattern $::env(LOOKUP_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                lappend flops $inst
+                break
+            }
+        }
+    }
+    if {![llength $flops]} {
+        error "lookup_early_leaf: no flop matches $::env(LOOKUP_CELLS)"
+    }
+
+    set best ""
+    set best_arrival 1e30
+    foreach inst $flops {
+        set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+        if {$arrival < $best_arrival} {
+            set best_arrival $arrival
+            set best [[$inst findITerm CLK] getNet]
+        }
+    }
+
+    set changed {}
+    set moved 0
+    foreach inst $flops {
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        if {$net ne $best} {
+            dict set changed [$net getName] $net
+            $pin disconnect
+            $pin connect $best
+            incr moved
+        }
+    }
+    if {$moved} {
+        dict set changed [$best getName] $best
+    }
+    puts [format "Lookup launch clock: %d of %d flops moved to %s (%.1f ps)" \
+        $moved [llength $flops] [$best getName] $best_arrival]
+    return $changed
+}

@@ -35,43 +35,7 @@ if {![misses]} {
 # reaches its flops earliest at SS, and both leaf nets are routed again.
 set clock_nets {}
 if {$::env(LOOKUP_EARLY_LEAF)} {
-    set flops {}
-    foreach inst [$block getInsts] {
-        foreach pattern $::env(LOOKUP_CELLS) {
-            if {[string match $pattern [$inst getName]]} {
-                lappend flops $inst
-                break
-            }
-        }
-    }
-    set best ""
-    set best_arrival 1e30
-    foreach inst $flops {
-        set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
-        if {$arrival < $best_arrival} {
-            set best_arrival $arrival
-            set best [[$inst findITerm CLK] getNet]
-        }
-    }
-    if {$best eq ""} {
-        error "LOOKUP_EARLY_LEAF: no flop matches $::env(LOOKUP_CELLS)"
-    }
-    set moved 0
-    foreach inst $flops {
-        set pin [$inst findITerm CLK]
-        set net [$pin getNet]
-        if {$net ne $best} {
-            dict set clock_nets [$net getName] $net
-            $pin disconnect
-            $pin connect $best
-            incr moved
-        }
-    }
-    if {$moved} {
-        dict set clock_nets [$best getName] $best
-    }
-    puts [format "Lookup launch clock: %d of %d flops moved to %s (%.1f ps at SS)" \
-        $moved [llength $flops] [$best getName] $best_arrival]
+    set clock_nets [lookup_early_leaf]
 }
 
 # ========================= Edits ===================================
