@@ -5,17 +5,20 @@
 """Traces every scan chain of the final netlist of the tile or the top,
 through the tiles where a chain crosses them, and shifts a random
 pattern through each in Icarus. A chain passes when its pattern leaves
-at scan_out after the delay that its flops' edges give, not inverted.
-Only the cells that can reach a scan output with scan_en high are
-simulated, unless --whole is given: the top's whole netlist would take
-hours for its chains of some 7,750 flops.
+at scan_out, not inverted, after exactly as many shifts as the chain
+has flops, and every flop of it holds its own bit of the pattern at
+each snapshot. Lock-up latches add no shift. Only the cells that can
+reach a scan output with scan_en high are simulated, unless --whole is
+given: the top's whole netlist would take hours for its chains of some
+6,650 flops. --chains judges some chains only, for a netlist whose
+other chains are not stitched yet (coverage then counts the tiles'
+flops alone).
 
     python3 scripts/scan_shift_sim.py --level tile [--netlist V] [--work DIR]
-    python3 scripts/scan_shift_sim.py --level top [--netlist V] [--tile-netlist V] [--work DIR]
+    python3 scripts/scan_shift_sim.py --level top [--netlist V] [--tile-netlist V] [--work DIR] [--chains 0,1,2,3]
 """
 
 import argparse
-import math
 import os
 import pathlib
 import random
@@ -33,6 +36,7 @@ TOPS = {"tile": "eider_tile", "top": "eider_rs"}
 TILE = "eider_tile"
 PERIOD_NS = 10.0
 EXTRA_CYCLES = 64
+SNAPSHOTS = 8
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -285,55 +289,84 @@ def is_gate(cell):
     return cell.startswith("ICG")
 
 
+def is_latch(cell):
+    return cell.startswith(("DLL", "DHL"))
+
+
+class Cell:
+    """One stage of a chain: its instance path, its kind (rise, fall,
+    low latch, high latch), the pin that drives the chain on, and the
+    inversions between that pin and scan_out"""
+
+    def __init__(self, path, kind, pin, after):
+        self.path = path
+        self.kind = kind
+        self.pin = pin
+        self.after = after
+
+    @property
+    def name(self):
+        return "/".join(self.path)
+
+    @property
+    def is_flop(self):
+        return self.kind in ("rise", "fall")
+
+
 def trace_back(design, net, tile_traces):
     """Walks a chain from a net back to the input port that feeds it.
-    Returns (port or None, flops in shift order, inversions, fault)."""
-    flops = []
+    Returns (port or None, cells in shift order, inversions, fault)."""
+    cells = []
     inversions = 0
     seen = set()
     while True:
         if net in design.input_bits:
-            flops.reverse()
-            return net, flops, inversions, None
+            cells.reverse()
+            return net, cells, inversions, None
         if net in seen:
-            return None, flops, inversions, f"loop at {net}"
+            return None, cells, inversions, f"loop at {net}"
         seen.add(net)
         if net not in design.drivers:
-            return None, flops, inversions, f"{net} is undriven"
+            return None, cells, inversions, f"{net} is undriven"
         index, pin, bit_index = design.drivers[net]
         cell, name, pins = design.module.instances[index]
         if cell == TILE:
-            port, inner_flops, inner_inversions, fault, port_pin, port_index = tile_traces(pin, bit_index)
+            port, inner_cells, inner_inversions, fault, port_pin, port_index = tile_traces(pin, bit_index)
             if fault:
-                return None, flops, inversions, f"inside {name}: {fault}"
-            flops += [(f"{name}/{flop}", edge) for flop, edge in reversed(inner_flops)]
+                return None, cells, inversions, f"inside {name}: {fault}"
+            cells += [Cell((name, *inner.path), inner.kind, inner.pin, inner.after + inversions)
+                      for inner in reversed(inner_cells)]
             inversions += inner_inversions
             net = pins[port_pin][port_index]
         elif is_flop(cell) and pin in ("QN", "Q"):
-            flops.append((name, "fall" if cell.startswith(("SDFL", "DFFL")) else "rise"))
+            kind = "fall" if cell.startswith(("SDFL", "DFFL")) else "rise"
+            cells.append(Cell((name,), kind, pin, inversions))
             inversions += pin == "QN"
             if "SI" not in pins:
-                return None, flops, inversions, f"{name} ({cell}) is no scan flop"
+                return None, cells, inversions, f"{name} ({cell}) is no scan flop"
             net = pins["SI"][0]
+        elif is_latch(cell) and pin == "Q":
+            kind = "low latch" if cell.startswith("DLL") else "high latch"
+            cells.append(Cell((name,), kind, pin, inversions))
+            net = pins["D"][0]
         elif cell == "assign" or cell.startswith(("BUF", "HB", "INV", "CKINV")):
             inversions += "INV" in cell
             net = pins["A"][0]
         else:
-            return None, flops, inversions, f"{net} is driven by {name} ({cell}) pin {pin}"
+            return None, cells, inversions, f"{net} is driven by {name} ({cell}) pin {pin}"
 
 
-def shift_offset(flops):
-    """Cycle in which the first bit appears at scan_out. The bit is set
-    just after a rising edge, a rising-edge flop takes it at the next
-    rising edge and a falling-edge flop at the next falling edge, and
-    every flop takes its neighbour's value of before the edge."""
-    time = 0.01
-    for _, edge in flops:
-        if edge == "rise":
-            time = math.floor(time) + 1
-        else:
-            time = math.floor(time - 0.5) + 1.5
-    return math.floor(time)
+def races(cells):
+    """Links on which a bit can pass two flops in one shift: a
+    rising-edge flop into a falling-edge flop with no low latch between"""
+    count = 0
+    previous = None
+    for cell in cells:
+        if cell.kind == "high latch":
+            continue
+        count += cell.kind == "fall" and previous == "rise"
+        previous = cell.kind
+    return count
 
 
 # ========================= Reduction ===============================
@@ -377,7 +410,14 @@ def reduce(design, roots, tile_inputs=None):
 
 
 # ========================= Testbench ===============================
-def testbench(module, chains, cycles, work):
+def hierarchical(path, pin):
+    return "dut." + ".".join(escape(part) for part in path) + f".{pin}"
+
+
+def testbench(module, chains, cycles, snapshot_cells, first_snapshot, work):
+    """Each shift cycle strobes scan_out and sets scan_in in the low
+    phase before the rising edge, so a correct chain of n flops shows a
+    bit at scan_out n strobes after the one at which it went in."""
     lines = ["`timescale 1ns/1ps", "module scan_tb;"]
     connections = []
     for way, name, msb, lsb in module.ports:
@@ -397,19 +437,32 @@ def testbench(module, chains, cycles, work):
         f"  reg [{chains - 1}:0] stimulus [0:{cycles - 1}];",
         "  integer cycle;",
         "  integer trace;",
+        "  integer snapshots;",
         f"  {module.name} dut ({', '.join(connections)});",
     ]
     lines += [f"  always #{half} {clock} = ~{clock};" for clock in clocks]
+
+    # Every flop's output, in chain order
+    lines.append("  task snapshot;")
+    lines.append("    begin")
+    for cell in snapshot_cells:
+        lines.append(f'      $fwrite(snapshots, "%b", {hierarchical(cell.path, cell.pin)});')
+    lines += ['      $fwrite(snapshots, "\\n");', "    end", "  endtask"]
+
     lines += [
         "  initial begin",
         '    $readmemb("stimulus.mem", stimulus);',
         '    trace = $fopen("trace.txt", "w");',
+        '    snapshots = $fopen("snapshots.txt", "w");',
+        f"    #{half - 0.2};",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
-        "      @(posedge clk);",
-        f"      #0.1 scan_in[{chains - 1}:0] = stimulus[cycle];",
-        f"      #{PERIOD_NS - 0.2} $fdisplay(trace, \"%b\", scan_out[{chains - 1}:0]);",
+        f"      $fdisplay(trace, \"%b\", scan_out[{chains - 1}:0]);",
+        f"      if (cycle >= {first_snapshot} && cycle < {first_snapshot + SNAPSHOTS}) snapshot;",
+        f"      scan_in[{chains - 1}:0] = stimulus[cycle];",
+        f"      #{PERIOD_NS};",
         "    end",
         "    $fclose(trace);",
+        "    $fclose(snapshots);",
         "    $finish;",
         "  end",
         "endmodule",
@@ -427,6 +480,7 @@ def main():
     parser.add_argument("--work", type=pathlib.Path)
     parser.add_argument("--whole", action="store_true", help="simulate every cell, not only the scan paths")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chains", help="judge only these chains, as in 0,1,2,3")
     args = parser.parse_args()
     netlist = args.netlist or NETLISTS[args.level]
     work = (args.work or BUILD / "checks" / f"scan_shift_{args.level}").resolve()
@@ -452,10 +506,10 @@ def main():
     def tile_traces(pin, bit_index):
         key = (pin, bit_index)
         if key not in traces:
-            port, flops, inversions, fault = trace_back(tile_design, tile.port_bits(pin)[bit_index], None)
+            port, cells, inversions, fault = trace_back(tile_design, tile.port_bits(pin)[bit_index], None)
             port_pin = re.sub(r"\[\d+\]$", "", port or "")
             port_index = tile.port_bits(port_pin).index(port) if port else None
-            traces[key] = (port, flops, inversions, fault, port_pin, port_index)
+            traces[key] = (port, cells, inversions, fault, port_pin, port_index)
         return traces[key]
 
     # Chains, traced back from each scan_out bit
@@ -463,44 +517,53 @@ def main():
     inputs = top.port_bits("scan_in")
     count = len(outputs)
     failures = []
+    if sorted(inputs) != sorted(f"scan_in[{chain}]" for chain in range(count)):
+        print(f"FAIL  ports: scan_in has {len(inputs)} bits and scan_out {count}")
+        failures.append("ports")
+    selected = list(range(count))
+    if args.chains:
+        selected = sorted({int(chain) for chain in args.chains.split(",")})
+        if not selected or not set(selected) <= set(range(count)):
+            sys.exit(f"--chains {args.chains}: the netlist has chains 0 to {count - 1}")
+        print(f"note: chains {', '.join(map(str, selected))} only; coverage counts the tiles' flops alone")
     chains = []
-    for chain in range(count):
+    for chain in selected:
         out_bit = f"scan_out[{chain}]"
         in_bit = f"scan_in[{chain}]"
-        port, flops, inversions, fault = trace_back(design, out_bit, tile_traces)
+        port, cells, inversions, fault = trace_back(design, out_bit, tile_traces)
         if fault is None and port != in_bit:
             fault = f"{out_bit} is fed from {port}"
         if fault is None and inversions % 2:
             fault = f"{out_bit} repeats {in_bit} inverted ({inversions} inversions)"
-        if fault is None and not flops:
+        if fault is None and not any(cell.is_flop for cell in cells):
             fault = f"{out_bit} holds no flop"
-        chains.append((chain, flops, fault))
-    if sorted(inputs) != sorted(f"scan_in[{chain}]" for chain in range(count)):
-        failures.append(f"scan_in has {len(inputs)} bits and scan_out {count}")
+        chains.append((chain, [cell for cell in cells if cell.is_flop], cells, fault))
 
     # Every flop of the level, tiles included, is in exactly one chain
-    all_flops = [name for cell, name, _ in top.instances if is_flop(cell)]
     tiles = [name for cell, name, _ in top.instances if cell == TILE]
+    all_flops = [] if args.chains else [name for cell, name, _ in top.instances if is_flop(cell)]
+    plain = [] if args.chains else [name for cell, name, _ in top.instances if is_flop(cell) and not cell.startswith("SDF")]
     if tile:
         tile_flops = [name for cell, name, _ in tile.instances if is_flop(cell)]
         all_flops += [f"{instance}/{flop}" for instance in tiles for flop in tile_flops]
-    plain = [name for cell, name, _ in top.instances if is_flop(cell) and not cell.startswith("SDF")]
-    if tile:
         plain += [name for cell, name, _ in tile.instances if is_flop(cell) and not cell.startswith("SDF")]
-    chained = [flop for _, flops, _ in chains for flop, _ in flops]
+    chained = [cell.name for _, flops, _, _ in chains for cell in flops]
     repeated = len(chained) - len(set(chained))
     missing = len(set(all_flops) - set(chained))
+    strays = len(set(chained) - set(all_flops))
     coverage = (f"{len(all_flops)} flops ({len(tiles)} tiles), {len(set(chained))} in chains, "
                 f"{missing} in none, {repeated} in two, {len(plain)} without scan")
-    if missing or repeated or plain or not all_flops:
+    if strays:
+        coverage += f", {strays} in chains but not counted"
+    if missing or repeated or strays or plain or not all_flops:
         print(f"FAIL  coverage: {coverage}")
         failures.append("coverage")
     else:
         print(f"PASS  coverage: {coverage}")
 
     # Netlist for the simulation
-    traced = [(chain, flops) for chain, flops, fault in chains if fault is None]
-    for chain, flops, fault in chains:
+    traced = [(chain, flops, cells) for chain, flops, cells, fault in chains if fault is None]
+    for chain, flops, _, fault in chains:
         if fault:
             print(f"FAIL  chain {chain}: {len(flops)} flops traced back from scan_out, {fault}")
             failures.append(f"chain {chain}")
@@ -508,6 +571,7 @@ def main():
         print("SCAN SHIFT FAIL")
         return 1
 
+    roots = [f"scan_out[{chain}]" for chain, _, _ in traced]
     if args.whole:
         written = [tile, top] if tile else [top]
     else:
@@ -517,7 +581,7 @@ def main():
             reduced_tile, reached = reduce(tile_design, tile.port_bits("scan_out"))
             tile_inputs = sorted({re.sub(r"\[\d+\]$", "", bit) for bit in reached})
             written.append(reduced_tile)
-        reduced_top, _ = reduce(design, outputs, tile_inputs)
+        reduced_top, _ = reduce(design, roots, tile_inputs)
         written.append(reduced_top)
     simulated = sum(len(module.instances) * (len(tiles) if module.name == TILE and args.level == "top" else 1)
                     for module in written)
@@ -525,42 +589,75 @@ def main():
     write_netlist(written, netlist_copy)
     models = prepare_models(work)
 
-    # Random pattern on every chain
-    cycles = max(shift_offset(flops) for _, flops in traced) + EXTRA_CYCLES
+    # Random pattern on every chain, with snapshots of every flop once
+    # the longest chain is full
+    longest = max(len(flops) for _, flops, _ in traced)
+    cycles = longest + max(EXTRA_CYCLES, SNAPSHOTS)
     pattern = random.Random(args.seed)
     bits = [[pattern.randrange(2) for _ in range(cycles)] for _ in range(count)]
     with open(work / "stimulus.mem", "w") as stream:
         for cycle in range(cycles):
             stream.write("".join(str(bits[chain][cycle]) for chain in reversed(range(count))) + "\n")
+    snapshot_cells = [cell for _, flops, _ in traced for cell in flops]
 
-    bench = testbench(top, count, cycles, work)
+    bench = testbench(top, count, cycles, snapshot_cells, longest, work)
     binary = work / "scan_tb.vvp"
     run(["iverilog", "-g2012", "-o", str(binary), str(bench), str(netlist_copy), *map(str, models)], work)
     run(["vvp", "-n", str(binary)], work)
     trace = [line.strip() for line in (work / "trace.txt").read_text().splitlines()]
     if len(trace) != cycles:
         sys.exit(f"the simulation traced {len(trace)} of {cycles} cycles")
+    snapshots = [line.strip() for line in (work / "snapshots.txt").read_text().splitlines()]
+    if len(snapshots) != SNAPSHOTS or any(len(line) != len(snapshot_cells) for line in snapshots):
+        sys.exit(f"the simulation wrote {len(snapshots)} of {SNAPSHOTS} snapshots, "
+                 f"not all of {len(snapshot_cells)} flops")
 
-    for chain, flops in traced:
+    # A bit that enters at strobe k leaves after exactly one shift per
+    # flop, and flop i (from 1) holds the bit of strobe s - i at strobe s
+    start = 0
+    for chain, flops, cells in traced:
         seen = [line[count - 1 - chain] for line in trace]
-        offset = shift_offset(flops)
-        falls = sum(edge == "fall" for _, edge in flops)
-        crossed = len({flop.split("/")[0] for flop, _ in flops if "/" in flop}) if tile else 0
-        expected = [str(bit) for bit in bits[chain][:cycles - offset]]
-        actual = seen[offset:]
+        length = len(flops)
+        falls = sum(cell.kind == "fall" for cell in flops)
+        latches = sum(not cell.is_flop for cell in cells)
+        crossed = len({cell.path[0] for cell in flops if len(cell.path) > 1}) if tile else 0
+        expected = [str(bit) for bit in bits[chain][:cycles - length]]
+        actual = seen[length:]
         wrong = [index for index, (want, got) in enumerate(zip(expected, actual)) if want != got]
+
+        missed = set()
+        for offset, line in enumerate(snapshots):
+            strobe = longest + offset
+            for position, cell in enumerate(flops, start=1):
+                want = bits[chain][strobe - position] ^ (cell.after % 2)
+                if line[start + position - 1] != str(want):
+                    missed.add(position)
+        start += length
+        wrong_flops = [flops[position - 1].name for position in sorted(missed)]
+
         where = f", through {crossed} tiles" if crossed else ""
-        if not wrong:
-            print(f"PASS  chain {chain}: {len(flops)} flops{where}, {falls} falling, "
-                  f"{len(expected)} bits out intact after {offset} cycles")
+        summary = f"{length} flops{where}, {falls} falling, {latches} lock-up latches"
+        if not wrong and not wrong_flops:
+            print(f"PASS  chain {chain}: {summary}, {len(expected)} bits out intact after {length} shifts, "
+                  f"every flop holds its own bit at {SNAPSHOTS} snapshots")
             continue
-        inverted = all(got == ("1" if want == "0" else "0") for want, got in zip(expected, actual))
-        found = [shift for shift in range(cycles - EXTRA_CYCLES // 2)
-                 if all(seen[shift + index] == str(bits[chain][index]) for index in range(EXTRA_CYCLES // 2))]
-        detail = "inverted" if inverted else f"{len(wrong)} of {len(expected)} bits wrong, first at bit {wrong[0]} ({actual[wrong[0]]})"
-        if found and not inverted:
-            detail += f", the pattern appears after {found[0]} cycles"
-        print(f"FAIL  chain {chain}: {len(flops)} flops{where}, expected after {offset} cycles, {detail}")
+        details = []
+        if wrong:
+            inverted = all(got == ("1" if want == "0" else "0") for want, got in zip(expected, actual))
+            found = [shift for shift in range(cycles - EXTRA_CYCLES // 2)
+                     if all(seen[shift + index] == str(bits[chain][index]) for index in range(EXTRA_CYCLES // 2))]
+            if inverted:
+                details.append("the pattern leaves inverted")
+            else:
+                details.append(f"{len(wrong)} of {len(expected)} bits wrong, first at bit {wrong[0]} ({actual[wrong[0]]})")
+                if found:
+                    details.append(f"the pattern leaves after {found[0]} shifts")
+        if wrong_flops:
+            details.append(f"{len(wrong_flops)} flops miss their own bit, first {wrong_flops[0]}")
+        links = races(cells)
+        if links:
+            details.append(f"a rising-edge flop feeds a falling-edge flop straight on {links} link{'s' * (links != 1)}")
+        print(f"FAIL  chain {chain}: {summary}, expected after {length} shifts, {'; '.join(details)}")
         failures.append(f"chain {chain}")
 
     mode = "whole netlist" if args.whole else "scan paths"

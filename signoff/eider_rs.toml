@@ -37,6 +37,13 @@ what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "responses are OKAY (00) or SLVERR (10), so bit 0 of each is always 0"
 
+# Scan lock-up latches (Eider-RS block specification, section 9), one on
+# each of chains 0 to 3 at the entry of tiles 1 to 7
+[[allow]]
+what   = "latch"
+names  = ["g_lockup*u_latch"]
+reason = "scan lock-up latches between tiles: transparent while clk is low, each holds the bit of a tile's last rising-edge flop until the next tile's first falling-edge flop takes it"
+
 # Modes
 [[mode]]
 name = "func"

@@ -51,8 +51,9 @@ export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 # The platform overwrites DONT_USE_CELLS, so the make rules pass this
-# list on the command line. DFFHQx4 has no scan twin, and RVT cells
-# only drive the ports in the constraints. The shared stage scripts
+# list on the command line. DFFHQx4 has no scan twin. RVT cells only
+# drive the ports in the constraints, and stand in the RTL as the clock
+# gates and the scan lock-up latches. The shared stage scripts
 # read the list under the tile's name.
 export TOP_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                        DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* \

@@ -114,6 +114,7 @@ module eider_rs
   logic [PORTS-1:0]                      credit;
   logic [PORTS-1:0]                      credit_q;
   logic [CHAINS-1:0]                     chain [PORTS+1];
+  logic [CHAINS-1:0]                     chain_entry [PORTS];
 
   // Control
   logic [PORTS-1:0]                      issue_en;
@@ -227,7 +228,23 @@ module eider_rs
   // ----------------------------------------------------------------
   // Tiles
   // ----------------------------------------------------------------
-  assign chain[0] = scan_in[CHAINS-1:0];
+  assign chain[0]       = scan_in[CHAINS-1:0];
+  assign chain_entry[0] = chain[0];
+
+  // Lock-up latches
+  // Tile chains begin on falling-edge flops and end on rising-edge
+  // flops. Each latch closes at the rising edge, so the next tile's
+  // first flop takes the bit of the cycle before, not the one launched
+  // at that edge.
+  for (genvar t = 1; t < PORTS; t++) begin : g_lockup
+    for (genvar c = 0; c < CHAINS; c++) begin : g_chain
+      eider_lockup u_lockup (
+        .clk (clk),
+        .d   (chain[t][c]),
+        .q   (chain_entry[t][c])
+      );
+    end
+  end
 
   for (genvar t = 0; t < PORTS; t++) begin : g_tile
     logic [REMOTES-1:0]        remote_valid;
@@ -249,7 +266,7 @@ module eider_rs
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
-      .scan_in        (chain[t]),
+      .scan_in        (chain_entry[t]),
       .scan_out       (chain[t+1]),
       .issue_en       (issue_en[t]),
       .disp_valid     (disp_valid[t*SLOTS +: SLOTS]),

@@ -4,11 +4,14 @@
 # ------------------------------------------------------------------
 # The reference is the top RTL of the freeze (reference/, three files
 # copied unchanged from commit 9015426). The check elaborates both
-# tops with the tiles as black boxes, matches their signals by name
-# (equiv_make), and proves every matched signal by induction over
-# EQUIV_DEPTH cycles (equiv_induct). The tiles and the kit's clock
-# gates are taken out first: the signals that they drove become inputs
-# of both tops, and the signals that they read stay compared. Every
+# tops with the tiles and the AXI slave as black boxes, matches their
+# signals by name (equiv_make), and proves every matched signal by
+# induction over EQUIV_DEPTH cycles (equiv_induct). The tiles, the AXI
+# slave, the kit's clock gates and the scan lock-up latches are taken
+# out first: the signals that they drove become inputs of both tops,
+# and the signals that they read stay compared. The AXI slave is left
+# out because its readies became registers after the freeze, a change
+# of its cycles that the bench checks. Every
 # register counts as clocked by one clock, which the clock gates of the
 # AXI registers do not change, since those are the same in both tops.
 # equiv_simple is not used: it proved a top whose broadcasts ignored
@@ -30,17 +33,17 @@ reference_top="$(ls rtl/top/*.sv | while read -r f; do b=$(basename "$f"); [ -f 
 gate_top="$(ls "$GATE"/*.sv | files)"
 
 cat > "$WORK/equiv.ys" <<YS
-read_slang --top eider_rs --blackboxed-module eider_tile $common $reference_top
+read_slang --top eider_rs --blackboxed-module eider_tile --blackboxed-module eider_rs_axi $common $reference_top
 hierarchy -top eider_rs
 proc; memory; flatten; opt_clean
-delete t:eider_tile t:ICGx1_ASAP7_75t_R
+delete t:eider_tile t:eider_rs_axi t:ICGx1_ASAP7_75t_R t:DLLx1_ASAP7_75t_R
 setundef -undriven -expose
 rename eider_rs gold
 design -stash gold
-read_slang --top eider_rs --blackboxed-module eider_tile $common $gate_top
+read_slang --top eider_rs --blackboxed-module eider_tile --blackboxed-module eider_rs_axi $common $gate_top
 hierarchy -top eider_rs
 proc; memory; flatten; opt_clean
-delete t:eider_tile t:ICGx1_ASAP7_75t_R
+delete t:eider_tile t:eider_rs_axi t:ICGx1_ASAP7_75t_R t:DLLx1_ASAP7_75t_R
 setundef -undriven -expose
 rename eider_rs gate
 design -stash gate
