@@ -448,11 +448,13 @@ module eider_axi_master (
     logic write_done;
     monitor_edge = edge_now();
     write_done = (aw_taken || (awvalid && awready)) && (w_taken || (wvalid && wready));
-    if (checks_on && (reset_sampled || !aresetn)) begin
-      if (awready || wready || arready || bvalid || rvalid)
-        fail($sformatf("ready or valid high during the port reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
-                       awready, wready, arready, bvalid, rvalid));
-    end
+    // The valids are low while the reset is low, and the readies, being
+    // registers, from the edge after the first that samples it low.
+    if (checks_on && (reset_sampled || !aresetn) && (bvalid || rvalid))
+      fail($sformatf("valid high during the port reset (bvalid %b rvalid %b)", bvalid, rvalid));
+    if (checks_on && reset_sampled && (awready || wready || arready))
+      fail($sformatf("ready high after an edge that sampled the port reset (awready %b wready %b arready %b)",
+                     awready, wready, arready));
     if (checks_on && !reset_sampled && aresetn) begin
       if (b_hold && !(bvalid && bresp == b_hold_resp))
         fail("BVALID or BRESP changed before BREADY");

@@ -1440,7 +1440,13 @@ module eider_tb;
       "dispatch_cases": test_dispatch_cases();
       "load_cases":     test_load_cases();
       "loads":          test_loads();
-      "axi":            test_axi();
+      // The sign-off bench allows twelve runs, so the outputs test
+      // also runs after the axi test
+      "axi": begin
+        test_axi();
+        test_axi_outputs();
+      end
+      "axi_outputs":    test_axi_outputs();
       "credits":        test_credits();
       "reset_core":     test_reset_core();
       "reset_axi":      test_reset_axi();
@@ -2753,6 +2759,511 @@ module eider_tb;
       if (high_word !== 32'h0)
         fail($sformatf("COUNT_HI of port %0d read 0x%08h, expected 0", p, high_word));
     end
+  endtask
+
+  // ================================================================
+  // axi_outputs: AXI outputs change only at aclk edges
+  // ================================================================
+
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        arready;
+    logic        rvalid;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+  } axi_out_t;
+
+  // Channels, in the order of the arrays below
+  localparam int AXI_AW = 0;
+  localparam int AXI_W  = 1;
+  localparam int AXI_B  = 2;
+  localparam int AXI_AR = 3;
+  localparam int AXI_R  = 4;
+
+  // Input phases as fractions of the aclk cycle
+  localparam real PHASE_EARLY = 0.05;
+  localparam real PHASE_DELAY = 0.4;     // s_axi_* external delay, 940.8 ps
+  localparam real PHASE_MID   = 0.65;
+  localparam real PHASE_READY = 0.85;
+  localparam real PHASE_LATE  = 0.93;
+  localparam int  HOLD_WAIT   = 40;
+
+  bit          outputs_watched;
+  bit          inside_cycle;
+  bit          output_moved;
+  real         output_moved_ns;
+  real         last_aclk_ns;
+  axi_out_t    first_sample;
+  int          cycles_compared;
+  bit          took          [5];
+  logic [1:0]  took_resp     [5];
+  logic [31:0] took_data;
+  int          accepted_edge [5];
+  int          responses     [5];
+  int          input_moves   [5];
+  int          bus_moves;
+  int          late_moves;
+  logic [4:0]  handshake_inputs;
+  logic [51:0] bus_inputs;
+
+  initial begin
+    outputs_watched = 1'b0;
+    inside_cycle    = 1'b0;
+    output_moved    = 1'b0;
+    last_aclk_ns    = 0.0;
+  end
+
+  function automatic string channel_name(input int channel);
+    case (channel)
+      AXI_AW:  return "AW";
+      AXI_W:   return "W";
+      AXI_B:   return "B";
+      AXI_AR:  return "AR";
+      default: return "R";
+    endcase
+  endfunction
+
+  function automatic string input_name(input int channel);
+    case (channel)
+      AXI_AW:  return "awvalid";
+      AXI_W:   return "wvalid";
+      AXI_B:   return "bready";
+      AXI_AR:  return "arvalid";
+      default: return "rready";
+    endcase
+  endfunction
+
+  function automatic axi_out_t axi_out_now();
+    return {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+            s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+  endfunction
+
+  function automatic string axi_out_diff(input axi_out_t first, input axi_out_t last);
+    string text;
+    text = "";
+    if (last.awready !== first.awready) text = {text, $sformatf(" awready %b->%b", first.awready, last.awready)};
+    if (last.wready  !== first.wready)  text = {text, $sformatf(" wready %b->%b", first.wready, last.wready)};
+    if (last.bvalid  !== first.bvalid)  text = {text, $sformatf(" bvalid %b->%b", first.bvalid, last.bvalid)};
+    if (last.bresp   !== first.bresp)   text = {text, $sformatf(" bresp %b->%b", first.bresp, last.bresp)};
+    if (last.arready !== first.arready) text = {text, $sformatf(" arready %b->%b", first.arready, last.arready)};
+    if (last.rvalid  !== first.rvalid)  text = {text, $sformatf(" rvalid %b->%b", first.rvalid, last.rvalid)};
+    if (last.rresp   !== first.rresp)   text = {text, $sformatf(" rresp %b->%b", first.rresp, last.rresp)};
+    if (last.rdata   !== first.rdata)   text = {text, $sformatf(" rdata %h->%h", first.rdata, last.rdata)};
+    return text;
+  endfunction
+
+  // Outputs sampled 1 ps after each aclk edge and 1 ps before the next
+  always @(posedge aclk) begin
+    axi_out_t last_sample;
+    last_aclk_ns = $realtime;
+    if (outputs_watched) begin
+      #(0.001);
+      first_sample = axi_out_now();
+      output_moved = 1'b0;
+      inside_cycle = 1'b1;
+      #(2.0 * period_ns - 0.002);
+      inside_cycle = 1'b0;
+      last_sample = axi_out_now();
+      cycles_compared++;
+      if (last_sample !== first_sample)
+        fail($sformatf("AXI output changed between the aclk edges of cycles %0d and %0d, first at %0.1f ps:%s",
+                       edge_now() - 2, edge_now(), output_moved_ns * 1000.0,
+                       axi_out_diff(first_sample, last_sample)));
+      else if (output_moved)
+        fail($sformatf("AXI output moved at %0.1f ps after the aclk edge of cycle %0d and returned",
+                       output_moved_ns * 1000.0, edge_now() - 2));
+
+      // Handshakes at the coming edge
+      took[AXI_AW]      = s_axi_awvalid && s_axi_awready;
+      took[AXI_W]       = s_axi_wvalid && s_axi_wready;
+      took[AXI_B]       = s_axi_bvalid && s_axi_bready;
+      took[AXI_AR]      = s_axi_arvalid && s_axi_arready;
+      took[AXI_R]       = s_axi_rvalid && s_axi_rready;
+      took_resp[AXI_B]  = s_axi_bresp;
+      took_resp[AXI_R]  = s_axi_rresp;
+      took_data         = s_axi_rdata;
+      responses[AXI_B] += int'(took[AXI_B]);
+      responses[AXI_R] += int'(took[AXI_R]);
+    end
+  end
+
+  // Any move inside the cycle, even one that returns
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or
+           s_axi_arready or s_axi_rvalid or s_axi_rresp or s_axi_rdata) begin
+    if (inside_cycle && !output_moved && axi_out_now() !== first_sample) begin
+      output_moved    = 1'b1;
+      output_moved_ns = $realtime - last_aclk_ns;
+    end
+  end
+
+  // Input moves inside the cycle
+  always @(s_axi_awvalid or s_axi_wvalid or s_axi_bready or s_axi_arvalid or s_axi_rready or
+           s_axi_awaddr or s_axi_wdata or s_axi_wstrb or s_axi_araddr) begin
+    logic [4:0]  handshake_now;
+    logic [51:0] bus_now;
+    handshake_now = {s_axi_rready, s_axi_arvalid, s_axi_bready, s_axi_wvalid, s_axi_awvalid};
+    bus_now       = {s_axi_awaddr, s_axi_wdata, s_axi_wstrb, s_axi_araddr};
+    if (inside_cycle && {handshake_now, bus_now} !== {handshake_inputs, bus_inputs}) begin
+      for (int k = 0; k < 5; k++)
+        input_moves[k] += int'(handshake_now[k] !== handshake_inputs[k]);
+      bus_moves  += int'(bus_now !== bus_inputs);
+      late_moves += int'($realtime - last_aclk_ns > 0.75 * 2.0 * period_ns);
+    end
+    handshake_inputs = handshake_now;
+    bus_inputs       = bus_now;
+  end
+
+  // ------------------------------------------------------------
+  // Master with inputs between edges
+  // ------------------------------------------------------------
+
+  task automatic wait_phase(input real edge_ns, input real phase);
+    real delay_ns;
+    delay_ns = edge_ns + phase * 2.0 * period_ns - $realtime;
+    if (delay_ns > 0.0)
+      #(delay_ns);
+  endtask
+
+  task automatic wait_aclk(output real edge_ns);
+    @(posedge aclk);
+    edge_ns = $realtime;
+  endtask
+
+  // Raises a request channel's valid at a phase after edge_ns and waits
+  // for its handshake. The valid falls at the input delay after it, or
+  // stays high for a request that follows at once.
+  task automatic present(input int channel, input logic [31:0] payload, input logic [3:0] strobe,
+                         inout real edge_ns, input real phase, input bit keep);
+    int waited;
+    wait_phase(edge_ns, phase);
+    case (channel)
+      AXI_AW: begin
+        u_axi.awaddr  = payload[7:0];
+        u_axi.awvalid = 1'b1;
+      end
+      AXI_W: begin
+        u_axi.wdata  = payload;
+        u_axi.wstrb  = strobe;
+        u_axi.wvalid = 1'b1;
+      end
+      default: begin
+        u_axi.araddr  = payload[7:0];
+        u_axi.arvalid = 1'b1;
+      end
+    endcase
+    waited = 0;
+    do begin
+      wait_aclk(edge_ns);
+      waited++;
+    end while (!took[channel] && waited < HOLD_WAIT);
+    accepted_edge[channel] = edge_now();
+    if (!took[channel])
+      fail($sformatf("%s request 0x%08h not accepted in %0d aclk cycles", channel_name(channel), payload, HOLD_WAIT));
+    if (keep && took[channel])
+      return;
+    wait_phase(edge_ns, PHASE_DELAY);
+    case (channel)
+      AXI_AW:  u_axi.awvalid = 1'b0;
+      AXI_W:   u_axi.wvalid  = 1'b0;
+      default: u_axi.arvalid = 1'b0;
+    endcase
+  endtask
+
+  // Takes one response. The ready falls early in every cycle and rises
+  // late, so it is high at the edge from ready_wait cycles on.
+  task automatic take_response(input int channel, inout real edge_ns, input int ready_wait,
+                               output logic [1:0] resp, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    resp   = 2'b11;
+    data   = 'x;
+    forever begin
+      wait_phase(edge_ns, PHASE_EARLY);
+      if (channel == AXI_B)
+        u_axi.bready = 1'b0;
+      else
+        u_axi.rready = 1'b0;
+      wait_phase(edge_ns, PHASE_READY);
+      if (waited >= ready_wait) begin
+        if (channel == AXI_B)
+          u_axi.bready = 1'b1;
+        else
+          u_axi.rready = 1'b1;
+      end
+      wait_aclk(edge_ns);
+      waited++;
+      if (took[channel]) begin
+        resp = took_resp[channel];
+        data = took_data;
+        return;
+      end
+      if (waited > HOLD_WAIT) begin
+        fail($sformatf("no %s response in %0d aclk cycles", channel_name(channel), HOLD_WAIT));
+        return;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Transfers
+  // ------------------------------------------------------------
+
+  int          writes_sent;
+  int          reads_sent;
+  logic [7:0]  issue_en_value;
+  logic [1:0]  hold_write_resp;
+  logic [1:0]  hold_read_resp;
+  logic [31:0] hold_read_data;
+  int          hold_read_edge;
+
+  function automatic logic [1:0] read_resp_of(input logic [7:0] addr);
+    return addr == ADDR_ISSUE_EN || (addr >= 8'h10 && addr < 8'h50 && addr[1:0] == 2'b00) ? 2'b00 : 2'b10;
+  endfunction
+
+  // A write, a read, or both presented in the same cycle
+  task automatic hold_transfer(input bit do_write, input logic [7:0] write_address, input logic [31:0] data,
+                               input real address_phase, input real data_phase,
+                               input bit do_read, input logic [7:0] read_address, input real read_phase,
+                               input int ready_wait);
+    real edge_ns;
+    wait_aclk(edge_ns);
+    writes_sent += int'(do_write);
+    reads_sent  += int'(do_read);
+    hold_read_edge = -1;
+    fork
+      if (do_write) begin
+        real own_edge_ns = edge_ns;
+        present(AXI_AW, 32'(write_address), 4'h0, own_edge_ns, address_phase, 1'b0);
+      end
+      if (do_write) begin
+        real own_edge_ns = edge_ns;
+        present(AXI_W, data, 4'hf, own_edge_ns, data_phase, 1'b0);
+      end
+      if (do_write) begin
+        real own_edge_ns = edge_ns;
+        logic [31:0] unused;
+        take_response(AXI_B, own_edge_ns, ready_wait, hold_write_resp, unused);
+      end
+      if (do_read) begin
+        real own_edge_ns = edge_ns;
+        present(AXI_AR, 32'(read_address), 4'h0, own_edge_ns, read_phase, 1'b0);
+        hold_read_edge = accepted_edge[AXI_AR];
+      end
+      if (do_read) begin
+        real own_edge_ns = edge_ns;
+        take_response(AXI_R, own_edge_ns, ready_wait, hold_read_resp, hold_read_data);
+      end
+    join
+
+    if (do_write) begin
+      if (hold_write_resp !== (write_address == ADDR_ISSUE_EN ? 2'b00 : 2'b10))
+        fail($sformatf("write to 0x%02h: BRESP %b", write_address, hold_write_resp));
+      if (write_address == ADDR_ISSUE_EN)
+        issue_en_value = data[7:0];
+    end
+    if (do_read && hold_read_resp !== read_resp_of(read_address))
+      fail($sformatf("read of 0x%02h: RRESP %b", read_address, hold_read_resp));
+  endtask
+
+  task automatic hold_write(input logic [7:0] addr, input logic [31:0] data, input real address_phase,
+                            input real data_phase, input int ready_wait);
+    hold_transfer(1'b1, addr, data, address_phase, data_phase, 1'b0, 8'h0, 0.0, ready_wait);
+  endtask
+
+  task automatic hold_read(input logic [7:0] addr, input real phase, input int ready_wait);
+    hold_transfer(1'b0, 8'h0, 32'h0, 0.0, 0.0, 1'b1, addr, phase, ready_wait);
+  endtask
+
+  task automatic check_held_issue_en(input string what);
+    if (hold_read_data !== {24'h0, issue_en_value})
+      fail($sformatf("%s: ISSUE_EN read 0x%08h, expected 0x%08h", what, hold_read_data, {24'h0, issue_en_value}));
+  endtask
+
+  task automatic hold_read_count(input int port, input real phase);
+    logic [31:0] low_word;
+    int accepted;
+    hold_read(8'(8'h10 + 8 * port), phase, 0);
+    low_word = hold_read_data;
+    accepted = hold_read_edge;
+    hold_read(8'(8'h14 + 8 * port), PHASE_DELAY, 1);
+    check_count(port, {hold_read_data, low_word}, accepted);
+  endtask
+
+  // Requests back to back: each valid stays high and the next address
+  // and data follow at the input delay after the handshake.
+  logic [7:0]  stream_addr [8];
+  logic [31:0] stream_data [8];
+  logic [1:0]  stream_resp [8];
+  int          stream_edge [8];
+
+  task automatic hold_stream(input bit is_write, input int length, input real phase);
+    real edge_ns;
+    wait_aclk(edge_ns);
+    if (is_write)
+      writes_sent += length;
+    else
+      reads_sent += length;
+    fork
+      begin
+        real own_edge_ns = edge_ns;
+        for (int k = 0; k < length; k++) begin
+          if (is_write) begin
+            fork
+              begin
+                real aw_edge_ns = own_edge_ns;
+                present(AXI_AW, 32'(stream_addr[k]), 4'h0, aw_edge_ns, k == 0 ? phase : PHASE_DELAY, k < length - 1);
+              end
+              present(AXI_W, stream_data[k], 4'hf, own_edge_ns, k == 0 ? phase : PHASE_DELAY, k < length - 1);
+            join
+          end else begin
+            present(AXI_AR, 32'(stream_addr[k]), 4'h0, own_edge_ns, k == 0 ? phase : PHASE_DELAY, k < length - 1);
+          end
+          stream_edge[k] = accepted_edge[is_write ? AXI_W : AXI_AR];
+        end
+      end
+      begin
+        real own_edge_ns = edge_ns;
+        logic [31:0] data;
+        for (int k = 0; k < length; k++) begin
+          take_response(is_write ? AXI_B : AXI_R, own_edge_ns, 0, stream_resp[k], data);
+          if (!is_write)
+            stream_data[k] = data;
+        end
+      end
+    join
+  endtask
+
+  // Idle cycles with the buses and response readies moving
+  task automatic hold_idle(input int cycles);
+    real edge_ns;
+    repeat (cycles) begin
+      wait_aclk(edge_ns);
+      wait_phase(edge_ns, PHASE_EARLY);
+      u_axi.awaddr = 8'($urandom);
+      u_axi.wdata  = $urandom;
+      u_axi.bready = 1'b1;
+      wait_phase(edge_ns, PHASE_DELAY);
+      u_axi.araddr = 8'($urandom);
+      u_axi.wstrb  = 4'($urandom);
+      u_axi.rready = 1'b1;
+      wait_phase(edge_ns, PHASE_LATE);
+      u_axi.awaddr = 8'($urandom);
+      u_axi.araddr = 8'($urandom);
+      u_axi.bready = 1'b0;
+      u_axi.rready = 1'b0;
+    end
+  endtask
+
+  task automatic test_axi_outputs();
+    traffic_on(40, 1'b1);
+    writes_sent      = 0;
+    reads_sent       = 0;
+    issue_en_value   = issue_en_model;
+    cycles_compared  = 0;
+    bus_moves        = 0;
+    late_moves       = 0;
+    for (int k = 0; k < 5; k++) begin
+      took[k]        = 1'b0;
+      responses[k]   = 0;
+      input_moves[k] = 0;
+    end
+    handshake_inputs = {s_axi_rready, s_axi_arvalid, s_axi_bready, s_axi_wvalid, s_axi_awvalid};
+    bus_inputs       = {s_axi_awaddr, s_axi_wdata, s_axi_wstrb, s_axi_araddr};
+    outputs_watched  = 1'b1;
+    hold_idle(4);
+
+    // ISSUE_EN written and read back, requests at several phases
+    hold_write(ADDR_ISSUE_EN, 32'h0000_005a, PHASE_DELAY, PHASE_DELAY, 0);
+    hold_read(ADDR_ISSUE_EN, PHASE_DELAY, 0);
+    check_held_issue_en("after a write at the input delay");
+    hold_write(ADDR_ISSUE_EN, 32'h1234_56a5, PHASE_EARLY, PHASE_LATE, 2);
+    hold_read(ADDR_ISSUE_EN, PHASE_LATE, 0);
+    check_held_issue_en("after a write with data late in the cycle");
+    hold_idle(3);
+    hold_write(ADDR_ISSUE_EN, 32'h0000_00c3, PHASE_DELAY, 1.0 + PHASE_MID, 1);
+    hold_read(ADDR_ISSUE_EN, PHASE_MID, 3);
+    check_held_issue_en("after a write with data a cycle later");
+    hold_write(ADDR_ISSUE_EN, 32'h0000_00e7, 1.0 + PHASE_LATE, PHASE_EARLY, 0);
+    hold_read(ADDR_ISSUE_EN, PHASE_EARLY, 1);
+    check_held_issue_en("after a write with the address a cycle later");
+
+    // Counts and unlisted offsets
+    for (int p = 0; p < PORTS; p++)
+      hold_read_count(p, p % 4 == 0 ? PHASE_DELAY : p % 4 == 1 ? PHASE_LATE : p % 4 == 2 ? PHASE_EARLY : PHASE_MID);
+    hold_idle(2);
+    hold_read(8'h08, PHASE_DELAY, 2);
+    if (hold_read_data !== 32'h0)
+      fail($sformatf("SLVERR read of 0x08 returned 0x%08h", hold_read_data));
+    hold_write(8'h04, 32'hffff_ffff, PHASE_MID, PHASE_DELAY, 1);
+    hold_read(ADDR_ISSUE_EN, PHASE_DELAY, 0);
+    check_held_issue_en("after a write to 0x04");
+
+    // Write and read in the same cycle: the write goes first
+    hold_transfer(1'b1, ADDR_ISSUE_EN, 32'h0000_003c, PHASE_DELAY, PHASE_DELAY,
+                  1'b1, ADDR_ISSUE_EN, PHASE_DELAY, 0);
+    check_held_issue_en("read presented with a write at the input delay");
+    hold_transfer(1'b1, ADDR_ISSUE_EN, 32'h0000_00b4, PHASE_MID, PHASE_LATE,
+                  1'b1, ADDR_ISSUE_EN, PHASE_EARLY, 1);
+    check_held_issue_en("read raised before the write in the same cycle");
+    hold_idle(2);
+
+    // Back to back
+    stream_addr[0] = ADDR_ISSUE_EN;
+    stream_addr[1] = 8'h18;
+    stream_addr[2] = 8'h1c;
+    stream_addr[3] = ADDR_ISSUE_EN;
+    stream_addr[4] = 8'h40;
+    stream_addr[5] = 8'h0c;
+    hold_stream(1'b0, 6, PHASE_DELAY);
+    check_count(1, {stream_data[2], stream_data[1]}, stream_edge[1]);
+    for (int k = 0; k < 6; k++) begin
+      if (stream_resp[k] !== read_resp_of(stream_addr[k]))
+        fail($sformatf("back-to-back read %0d of 0x%02h: RRESP %b", k, stream_addr[k], stream_resp[k]));
+      if (stream_addr[k] == ADDR_ISSUE_EN && stream_data[k] !== {24'h0, issue_en_value})
+        fail($sformatf("back-to-back read %0d: ISSUE_EN 0x%08h, expected 0x%08h",
+                       k, stream_data[k], {24'h0, issue_en_value}));
+      if (stream_resp[k] == 2'b10 && stream_data[k] !== 32'h0)
+        fail($sformatf("back-to-back SLVERR read of 0x%02h returned 0x%08h", stream_addr[k], stream_data[k]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      stream_addr[k] = ADDR_ISSUE_EN;
+      stream_data[k] = {24'h0, 8'(8'h71 + 8'(k * 37))};
+    end
+    hold_stream(1'b1, 4, PHASE_LATE);
+    for (int k = 0; k < 4; k++)
+      if (stream_resp[k] !== 2'b00)
+        fail($sformatf("back-to-back write %0d: BRESP %b", k, stream_resp[k]));
+    issue_en_value = stream_data[3][7:0];
+    hold_read(ADDR_ISSUE_EN, PHASE_LATE, 0);
+    check_held_issue_en("after back-to-back writes");
+
+    hold_write(ADDR_ISSUE_EN, 32'h0000_00ff, PHASE_DELAY, PHASE_EARLY, 0);
+    hold_read(ADDR_ISSUE_EN, PHASE_MID, 0);
+    check_held_issue_en("after the last write");
+    hold_idle(4);
+    outputs_watched = 1'b0;
+    u_axi.bready = 1'b0;
+    u_axi.rready = 1'b0;
+
+    // The run must have done what it claims
+    $display("axi_outputs: %0d aclk cycles compared, %0d of %0d writes and %0d of %0d reads answered",
+             cycles_compared, responses[AXI_B], writes_sent, responses[AXI_R], reads_sent);
+    $display("axi_outputs: input moves between edges: awvalid %0d wvalid %0d bready %0d arvalid %0d rready %0d, buses %0d, late %0d",
+             input_moves[AXI_AW], input_moves[AXI_W], input_moves[AXI_B], input_moves[AXI_AR],
+             input_moves[AXI_R], bus_moves, late_moves);
+    if (responses[AXI_B] != writes_sent || responses[AXI_R] != reads_sent || writes_sent == 0 || reads_sent == 0)
+      fail($sformatf("axi_outputs: %0d of %0d writes and %0d of %0d reads answered",
+                     responses[AXI_B], writes_sent, responses[AXI_R], reads_sent));
+    if (cycles_compared < 100)
+      fail($sformatf("axi_outputs: only %0d aclk cycles compared", cycles_compared));
+    for (int k = 0; k < 5; k++)
+      if (input_moves[k] == 0)
+        fail($sformatf("axi_outputs: %s never moved between edges", input_name(k)));
+    if (bus_moves == 0 || late_moves == 0)
+      fail($sformatf("axi_outputs: %0d bus moves and %0d late moves between edges", bus_moves, late_moves));
   endtask
 
   // ================================================================

@@ -45,7 +45,8 @@ module eider_rs_axi
   localparam logic [1:0] RESP_OKAY     = 2'b00;
   localparam logic [1:0] RESP_SLVERR   = 2'b10;
 
-  logic                 running_q;
+  logic                 write_ready_q;
+  logic                 read_ready_q;
   logic                 bvalid_q;
   logic                 write_error_q;
   logic                 rvalid_q;
@@ -60,7 +61,9 @@ module eider_rs_axi
   logic                 read_clk;
   logic [PORTS-1:0]     high_clk;
 
-  logic                 idle;
+  logic                 write_ready;
+  logic                 read_ready;
+  logic                 free;
   logic                 write_go;
   logic                 read_go;
   logic                 write_hit;
@@ -72,21 +75,37 @@ module eider_rs_axi
   // ----------------------------------------------------------------
   // Handshake
   // ----------------------------------------------------------------
-  // The readies and valids are low while the AXI reset is low, before
-  // the edge that samples it, as AXI requires of a slave in reset.
+  // The readies are registered. A request seen at an edge while no
+  // transfer is open raises its ready at that edge, and the handshake
+  // follows at the next one. The write wins when both are seen, and a
+  // write waiting on either channel holds off a read.
+  assign free = ~(bvalid_q & ~s_axi_bready) & ~(rvalid_q & ~s_axi_rready) &
+                ~write_go & ~read_go;
+
   always_ff @(posedge aclk) begin
-    running_q <= s_axi_aresetn;
+    if (!s_axi_aresetn) begin
+      write_ready_q <= 1'b0;
+      read_ready_q  <= 1'b0;
+    end else begin
+      write_ready_q <= free & s_axi_awvalid & s_axi_wvalid;
+      read_ready_q  <= free & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
+    end
   end
 
-  // One transfer at a time. A write that is waiting on either channel
-  // holds off a read, so the write of a pair is performed first.
-  assign idle     = running_q & s_axi_aresetn & ~axi_hold & ~bvalid_q & ~rvalid_q;
-  assign write_go = idle & s_axi_awvalid & s_axi_wvalid;
-  assign read_go  = idle & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
+  // The core-reset hold masks a raised ready rather than clearing it,
+  // so the readies fall at the edge that raises axi_hold and rise at
+  // the edge that lowers it. Both are registers, so no input reaches a
+  // ready between edges. The AXI reset clears the ready registers at the
+  // first edge that samples it, and no transfer is taken while it is low.
+  assign write_ready = write_ready_q & ~axi_hold;
+  assign read_ready  = read_ready_q & ~axi_hold;
 
-  assign s_axi_awready = write_go;
-  assign s_axi_wready  = write_go;
-  assign s_axi_arready = read_go;
+  assign write_go = write_ready & s_axi_awvalid & s_axi_wvalid & s_axi_aresetn;
+  assign read_go  = read_ready & s_axi_arvalid & s_axi_aresetn;
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = read_ready;
 
   // ----------------------------------------------------------------
   // Address decode
