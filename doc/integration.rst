@@ -226,8 +226,8 @@ The two may be asserted together, in either order and at any point of an AXI
 transfer. ``rst_n`` is registered in the top and again in each tile, and is
 sequenced against the AXI port so that no transfer reaches logic in reset
 (Eider-RS interface and register map, section 10.1). After a core reset each
-tile returns ``ENTRIES`` credits, one a cycle, starting within four cycles of
-the first edge that samples ``rst_n`` high. ``ENTRIES`` is 12.
+tile returns ``ENTRIES`` credits, one a cycle from cycle ``e+3``, where cycle
+``e`` starts at the first edge that samples ``rst_n`` high. ``ENTRIES`` is 12.
 
 6. Neighbours
 =============
@@ -246,8 +246,9 @@ and the register file the read and write timing of sections 5.2 and 5.3.
 7. Scan
 =======
 
-The block has seven scan chains, listed below with their lengths in the
-final netlists of runs P10 and T7. They hold all 28,526 flops of the block.
+The block has seven scan chains, listed below with their lengths, which are
+also the shifts that a load takes. They hold all 28,535 flops of the block,
+3,325 in each tile and 1,935 in the top.
 
 =======  ======================================  ===========================
 Chain    Path                                    Flops
@@ -255,16 +256,25 @@ Chain    Path                                    Flops
 0 to 2   ``scan_in[c]``, chain ``c`` of tiles    6,648 each, 831 a tile
          0 to 7 in order, ``scan_out[c]``
 3        the same for chain 3                    6,656, 832 a tile
-4, 5     the top's ``clk`` registers             807 each
-6        the top's ``aclk`` registers            312
+4, 5     the top's ``clk`` registers             811 each
+6        the top's ``aclk`` registers            313
 =======  ======================================  ===========================
 
-Each tile chain begins with its 77 falling-edge flops, so the chains
-through the tiles hold 616 of them each. In
-shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every clock
-gate is open. One load of the longest chain then takes 6,656 shifts, or
-66.6 us. The shift simulation of the final netlists of P10 and T7 passed on
-all seven chains. In function ``scan_en`` must be held at 0.
+Each tile chain begins with its 77 falling-edge flops and ends with its
+rising-edge flops, so the chains through the tiles hold 616 falling-edge flops
+each. Between two tiles, each of chains 0 to 3 passes a lock-up latch of the
+top (28 in all), which is transparent while ``clk`` is low. It holds the bit
+of one tile's last flop through the high phase, so the next tile's first flop
+takes that bit at the falling edge one cycle later. A lock-up latch adds no
+shift. The chains of the top hold rising-edge flops only.
+
+In shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every clock
+gate is open. Every chain shifts one place a cycle, so one load of the longest
+chain takes 6,656 shifts, or 66.6 us. In function ``scan_en`` must be held at
+0. Run P17 was built without the lock-up latches. With them, the shift
+simulation passes on chains 0 to 3 of the synthesized top over the tile's
+stitched netlist. Chains 4 to 6 are stitched in the top's layout and are
+simulated on its final netlist.
 
 8. Power
 ========

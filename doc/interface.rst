@@ -236,8 +236,9 @@ value present at dispatch         every cycle
 ================================  =========================================
 
 A cycle in the first two rows that comes before ``D+4`` is not used, so a
-consumer dispatched late waits until ``P+4``. A load source is speculative until its
-cancel cycle ``W+4`` has passed (section 6).
+consumer dispatched late waits until ``P+4``. A grant up to cycle ``W+6`` that
+rests on the wakeup of cycle ``W``, directly or through other ops, is
+speculative (section 6.2).
 
 5.2 Register file read
 ----------------------
@@ -286,8 +287,10 @@ cache presents the load's wakeup on ``ld_wake_valid[p]`` and ``ld_wake_tag`` in
 cycle ``W``, with ``W`` at least ``N+1``. In cycle ``W+4`` it presents the
 load's data on ``ld_data`` and raises ``ld_cancel[p]`` if the load missed. A
 pipe may present a new wakeup in every cycle, including a cycle in which it
-presents the data of an older one. ``ld_cancel`` in a cycle with no wakeup four
-cycles earlier on that pipe is ignored.
+presents the data of an older one. A wakeup is taken only when ``rst_n`` is
+sampled high at the edges that start and end its cycle, as a dispatch group
+is. ``ld_cancel`` is ignored in a cycle in which that pipe had no wakeup taken
+four cycles earlier, which includes a wakeup presented while ``rst_n`` was low.
 
 A load that is not cancelled is written into the register file by the data
 cache in cycle ``W+4``. A cancelled load writes nothing, and the data cache
@@ -298,13 +301,20 @@ the wakeup that it replaces, on either pipe.
 6.2 Speculation and squash
 --------------------------
 
-An op that depends on a load, directly or through other ops, can be granted
-before the load's cancel is known. When the load is cancelled, every such op
-is squashed: it writes no result, its dependents are squashed in turn, and it
-is granted again once the replayed load wakes it. Squashing is not visible at
-the ports except through the later grant and its ``rf_rd_`` reads. Every write
-on ``rf_wr_`` is final, because an op writes in cycle ``G+4`` and every load
-that it can depend on has resolved by then.
+An op that rests on a load wakeup of cycle ``W``, directly or through other
+ops, can be granted up to cycle ``W+6``, because the tiles apply the cancel
+of cycle ``W+4`` in cycle ``W+6``, after the select for that cycle. Every such
+grant is speculative. When the wakeup is cancelled, the op is squashed and
+writes no result, its dependents are squashed in turn, and it is granted again
+once the replay wakes it. From cycle ``W+7`` on, no op is granted on a
+cancelled wakeup. A squashed grant still uses its tile's grant of that cycle,
+so a younger ready op of the tile waits.
+
+A grant of cycle ``W+6`` on a cancelled wakeup is squashed before its read,
+so it drives no ``rf_rd_en``. An op granted in cycles ``W+3`` to ``W+5`` has
+already made its reads in cycle ``G+1``, and reads again after its later
+grant. Every write on ``rf_wr_`` is final, because an op writes in cycle
+``G+4`` and every load that it can depend on has resolved by then.
 
 The block keeps the following at the ports:
 
@@ -319,16 +329,20 @@ The block keeps the following at the ports:
 ==========
 
 Each tile holds ``ENTRIES`` entries, and rename one credit counter per port.
-A tile frees an entry when the op in it has been granted and depends on no
-unresolved load, and returns one credit for each freed entry on
-``rn_credit_return[p]``. At most one credit is returned per port per cycle. A
-tile whose entries free faster than that keeps a count and returns them in
-later cycles.
+A tile returns one credit for each entry that it frees on
+``rn_credit_return[p]``, at most one per cycle. An entry is freed in the cycle
+``G`` of its op's last grant, or in cycle ``W+6`` if that is later, where
+``W`` is the cycle of the latest accepted wakeup of a load that the op depends
+on, directly or through other ops, and that had not resolved at the grant.
+The credit of an entry freed in cycle ``F`` is on ``rn_credit_return[p]`` in
+cycle ``F+2``, or one cycle later for each earlier credit of the port still
+waiting. Entries freed in the same cycle are returned in consecutive cycles.
 
 After a core reset every tile returns exactly ``ENTRIES`` credits, one per
-cycle, starting within four cycles after the first edge that samples
-``rst_n`` high. After that, the credits returned for port ``p`` equal the ops
-dispatched to it, and rename never holds more than ``ENTRIES``.
+cycle in cycles ``e+3`` to ``e+ENTRIES+2``, where cycle ``e`` starts at the
+first edge that samples ``rst_n`` high. After that, the credits returned for
+port ``p`` equal the ops dispatched to it, and rename never holds more than
+``ENTRIES``.
 
 8. Ready table and collisions
 =============================
@@ -336,8 +350,8 @@ dispatched to it, and rename never holds more than ``ENTRIES``.
 The block keeps one ready bit for every physical register, held inside it.
 Every broadcast of a tag sets it, a destination named by a slot of either kind
 or by a notice lane clears it, and a cancel clears a bit that a broadcast
-depending on the cancelled wakeup set (the wakeup itself or an ALU grant). The table resets to all ones, so every register holds a value
-after reset.
+depending on the cancelled wakeup set (the wakeup itself or an ALU grant). The
+table resets to all ones, so every register holds a value after reset.
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -357,19 +371,45 @@ in one cycle                                squashes only what the cancelled
                                             wakeup woke
 An AXI write and read of one register       the write is performed first, and
 presented together                          the read returns the new value
-AXI write and core issue enable change      the enable takes effect for grants
-                                            from four ``clk`` cycles after the
-                                            write's response at the latest
+AXI write and core issue enable change      with the write's ``BVALID`` rising
+                                            at the start of ``clk`` cycle
+                                            ``E``, grants up to cycle ``E+2``
+                                            use the old enable, and grants from
+                                            ``E+3`` the new one
 ==========================================  ====================================
 
 9. AXI4-Lite register map
 =========================
 
 The registers below are at byte offsets from the port's base. Every access is
-a 32-bit word. The slave serves one transfer at a time: it accepts a write
-when ``AWVALID`` and ``WVALID`` are both high, and a read when ``ARVALID`` is
-high and no write is waiting. ``BVALID`` and ``RVALID`` rise in the cycle
-after acceptance and hold until taken.
+a 32-bit word.
+
+The slave serves one transfer at a time. Its ready outputs are registers, so no
+input reaches them within an ``aclk`` cycle (section 10.2 gives their reset).
+At every ``aclk`` edge at which the slave is free, it samples the valids and
+raises the readies of at most one request, as the next table gives. The slave is free at an edge when it accepts
+no transfer there and every earlier response is taken at or before that edge.
+
+==================================================  ============================
+Valids sampled at a free ``aclk`` edge              Readies raised at that edge
+==================================================  ============================
+``AWVALID`` and ``WVALID`` high                     ``AWREADY`` and ``WREADY``
+``ARVALID`` high, ``AWVALID`` and ``WVALID`` low    ``ARREADY``
+any other                                           none
+==================================================  ============================
+
+The request is accepted at the next ``aclk`` edge, one ``aclk`` cycle later,
+where its readies fall and ``BVALID`` or ``RVALID`` rises. The response holds
+until it is taken. The address and data channels of a write are therefore
+accepted at the same edge. A request that waits behind a response has its
+readies raised at the edge that takes the response, so a new transfer is
+accepted at the earliest at the ``aclk`` edge after the one at which the
+previous response is taken.
+
+A read is never accepted at the ``aclk`` edge that follows one at which
+``AWVALID`` or ``WVALID`` was sampled high. A write presented together with a
+read, or waiting on either channel, is therefore accepted first. A write whose
+valids rise after ``ARREADY`` has risen is accepted after the read.
 
 ========  ===============  ======  ==========  ==================================
 Offset    Name             Access  Reset       Description
@@ -388,8 +428,8 @@ other bytes. A write to any other offset, and a read of an offset not listed,
 responds SLVERR and changes nothing. A read that responds SLVERR returns 0.
 
 The issue count of a port counts the results written on ``rf_wr_valid[p]``.
-It wraps at 2^64. A read of ``COUNT_LO[p]`` returns a count that includes every
-write up to four ``clk`` cycles before the read's acceptance and none after it.
+It wraps at 2^64. A read of ``COUNT_LO[p]`` accepted at the edge that ends
+``clk`` cycle ``A`` returns the count of the writes of cycles up to ``A-1``.
 A disabled port keeps its entries and grants nothing until it is enabled
 again, so it also returns no credits for them.
 
@@ -411,24 +451,29 @@ on ``rn_disp_`` and ``ld_`` are ignored while ``rst_n`` is low. The minimum
 length of a core reset is 8 ``clk`` cycles.
 
 ``rst_n`` can change between ``aclk`` edges, so it is registered in the block
-and sequenced against the AXI port. The AXI slave lowers ``AWREADY``,
-``WREADY`` and ``ARREADY`` at the first ``aclk`` edge that sees the registered
-core reset. ``ISSUE_EN`` and the counts enter reset one ``aclk`` cycle later,
-so a transfer accepted before that completes on the old state. On release the
-order is reversed: they leave reset at the first ``aclk`` edge that sees the
-registered reset high, and the ready outputs rise one ``aclk`` cycle later.
-A response that was pending when the core reset began is still given. The
-AXI port therefore never accepts a transfer that reaches logic in reset.
+and sequenced against the AXI port. The AXI slave holds ``AWREADY``,
+``WREADY`` and ``ARREADY`` low from the first ``aclk`` edge that sees the
+registered core reset. A request whose readies rose at the edge before is
+still accepted at that edge. ``ISSUE_EN`` and the counts enter reset one
+``aclk`` cycle later, so every transfer accepted before then completes on the
+old state. On release the order is reversed. ``ISSUE_EN`` and the counts leave
+reset at the first ``aclk`` edge that sees the registered reset high, and the
+readies are held low until the next ``aclk`` edge. A request that waited
+through the reset has its readies raised at that edge and is accepted one
+``aclk`` cycle later. A response that was pending when the core reset began is
+still given. The AXI port therefore never accepts a transfer that reaches
+logic in reset.
 
 10.2 AXI reset
 --------------
 
 ``s_axi_aresetn`` resets the slave alone: its handshake state, pending
 responses and the captured high words. ``ISSUE_EN``, the counts and the whole
-``clk`` domain keep running. The ready and valid outputs are low while
-``s_axi_aresetn`` is low. The minimum length of an AXI reset is 2 ``aclk``
-cycles. Both resets may be asserted together, in either order and at any
-point of a transfer.
+``clk`` domain keep running. The valid outputs are low while
+``s_axi_aresetn`` is low, and the ready outputs from the first ``aclk`` edge
+that samples it low. No transfer is accepted at an edge that samples it low.
+The minimum length of an AXI reset is 2 ``aclk`` cycles. Both resets may be
+asserted together, in either order and at any point of a transfer.
 
 11. Test mode
 =============

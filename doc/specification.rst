@@ -307,7 +307,11 @@ Clock       Function    Shift       Notes
 
 Falling-edge transfers carry 20 ps more setup uncertainty for the clock
 generator's duty cycle, so a half-cycle path has 533 ps before setup time and
-derating. No half-cycle path crosses a tile boundary.
+derating. No half-cycle path crosses a tile boundary. In shift, each of scan
+chains 0 to 3 passes a lock-up latch of the top between one tile's last
+rising-edge flop and the next tile's first falling-edge flop. The latch is
+transparent while ``clk`` is low, so the paths into and out of it each take a
+full cycle.
 
 In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1, both clocks run at
 100 MHz and every clock gate is open.
@@ -316,12 +320,27 @@ In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1, both clocks run at
 ======================
 
 The sustained workload sets the throughput figure and the activity for power
-and IR drop. Rename offers four ops in every cycle, spread over all eight
-ports, and both load pipes present a wakeup in every cycle, with cancels and
-replays. Most ops read a result of the last two groups or a recent load, so
-the ops form dependent chains of single-cycle ops on random operands.
+and IR drop. Rename offers an op in every slot of every cycle and sends it to
+the port that holds the most credits. Most sources name a recent result or a
+recent load, so the ops form dependent chains of single-cycle ops on random
+operands. The shares that fix the figure are listed below.
 
-Rename sends each op to the port that holds the most credits.
+=====================  ====================================================
+Item                   Setting
+=====================  ====================================================
+Each source            55% one of the last eight op destinations, 25% one
+                       of the last four load tags, otherwise any other tag
+Immediate              taken by 20% of ops in place of the second source
+Notice lanes           a new load on each lane in every cycle in which fewer
+                       than eight loads wait for their first wakeup
+Load pipes             a wakeup on each pipe in every cycle in which a load
+                       is due, with replays taken before new loads
+First wakeup           due from the cycle after the load's notice
+Cancels                15% of wakeups, each replay due 0 to 3 cycles after
+                       its cancel
+Window                 at least 3,000 cycles, from 300 cycles after the
+                       workload starts
+=====================  ====================================================
 
 The figure is the ops accepted per cycle over the measurement window. It
 reaches 4.0 only if no slot is held for a credit or a tag in the window.
