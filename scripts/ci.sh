@@ -59,7 +59,8 @@ layout() {
     after tile_abstract top_synth make top-synth TILE_VIEWS_DIR=build/eider_tile/abstract
     after top_synth top_early signoff run signoff/eider_rs.toml --early build/eider_rs/synth/1_2_yosys.v \
         -D tile_views=build/eider_tile/abstract -j 1 --out build/ci/top_early
-    after top_synth top_floorplan make top-floorplan TILE_VIEWS_DIR=build/eider_tile/abstract
+    after top_synth top_floorplan make top-floorplan TILE_VIEWS_DIR=build/eider_tile/abstract \
+        TILE_PLACE_LIB=build/eider_tile/abstract/eider_tile_SS.lib
     after top_floorplan top_floorplan_check env CHECK_DB=build/eider_rs/2_5_scan.odb \
         CHECK_TILE_LEF=build/eider_tile/abstract/eider_tile.lef \
         openroad -threads 1 -no_splash -no_init -exit scripts/check_top_floorplan.tcl

@@ -27,6 +27,11 @@ export ABSTRACT_SDC  = $(EIDER_ROOT)/constraints/eider_rs_abstract.sdc
 # to them is 1 ns late.
 # TILE_VIEWS_DIR and TILE_GDS name other views on make's command line.
 export TILE_VIEWS_DIR   ?= $(EIDER_ROOT)/build/eider_tile/views
+# Floorplan and placement time the tiles by their view after the tile's
+# clock tree. On the routed view the top's global placement did not
+# converge (9,197 iterations at overflow 0.58, -3.7 ns after 39,835
+# repair buffers, run P18), and on the clock-tree view it did.
+export TILE_PLACE_LIB   ?= $(EIDER_ROOT)/build/eider_tile/cts_views/eider_tile_SS.lib
 export TILE_GDS         ?= $(EIDER_ROOT)/build/eider_tile/final/6_final.gds
 export TILE_LEF         ?= $(TILE_VIEWS_DIR)/eider_tile.lef
 export TILE_LIB_SLOW    ?= $(TILE_VIEWS_DIR)/eider_tile_SS.lib
@@ -159,6 +164,9 @@ export BALANCE_ROUTE_ALLOWANCE = 23
 # Hold at FF fell by 11 ps from global to detailed route on the rename
 # inputs' registers (P10), so hold is repaired with 20 ps to spare.
 export HOLD_MARGIN       = 20
+# Routing layers' capacitance over the platform's, for the estimates of
+# the tree and the routes (corners.tcl)
+export SIGNAL_CAP_SCALE  = 1.2
 export ELECTRICAL_MARGIN = 20
 # Loads a net may drive after repair (corners.tcl)
 export REPAIR_MAX_FANOUT = 32

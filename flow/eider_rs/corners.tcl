@@ -22,9 +22,29 @@ proc read_top_corners {corners} {
 
 # The platform's clock wire is 51 ohm/um, and the tree runs on M5 with
 # 19. M8 and M9 carry power only and get the extraction rules' values.
+# The routing layers' capacitance is scaled by SIGNAL_CAP_SCALE: on the
+# top's worst path of run P18C, extraction read 17 to 30% more
+# capacitance on each net than the global route's estimate, and the path
+# lost 115 ps between the two.
 proc set_top_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set scale $::env(SIGNAL_CAP_SCALE)
+    set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set scaled 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            incr scaled
+        } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+            set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            incr scaled
+        }
+    }
+    close $stream
+    if {$scaled != 7} {
+        error "set_top_rc: $scaled of 7 wire RC lines found in the platform's setRC.tcl"
+    }
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
