@@ -61,6 +61,15 @@ P16    top     dd6457e      global route    -68.0     -5,437.4   +20.0 FF  0    
 P17    top     dd6457e      global route    +0.8      0.0        +11.0 FF  0          \-        29,687   125,257
 P17    top     dd6457e      routed, final   -82.2     -6,046.5   -1.0 FF   0          0         29,687   125,257
 P17C   top     dd6457e      routed ECO      +2.1 est  0.0 est    +20.0 est 0          \-        \-       125,257
+T16    tile    9015426      routed, final   -34.0     -813.5     +6.1 FF   0          0         42,826   9,185
+P18A   top     7303754      legal place     -461.5    -421,034   +14.3 SS  \-         \-        78,639   125,257
+P18R   top     7303754      global place    -3,693    \-         \-        \-         \-        \-       125,257
+P18C   top     7303754      legal place     +1.2      0.0        +14.4 SS  \-         \-        28,000   125,257
+P18C   top     7303754      clock tree      +0.2      0.0        +19.9 FF  \-         \-        \-       125,257
+P18C   top     7303754      global route    0.0       0.0        +17.9 FF  0          \-        \-       125,257
+P18C   top     7303754      routed, final   -125.7    -5,200.6   +0.8 FF   0          0         29,882   125,257
+P18    top     7303754      clock tree      -5.3      -18.6      +19.7 FF  \-         \-        \-       125,257
+P18    top     7303754      global route    -59.0     -1,092.6   +17.1 FF  0          \-        \-       125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -481,3 +490,15 @@ and LVS clean. P17C runs the routed ECO on
 P17 with the lookup's launching flops on their earlier leaf clock; its
 row gives the repair's estimate, since its detailed route stopped on a
 pin without an access point, began anew and was stopped before its end.
+
+T16 is T15's tile rebuilt by the same flow from the same RTL: every
+figure of its final database and of its whole sign-off run equals T15's.
+P18A to P18 build the top from the RTL with registered AXI readies and
+scan lock-up latches (record ``top_spine_plan.rst``, section 14). P18A
+placed the top on the placed tile's views and P18R on the routed tile's
+views; neither global placement converged, and both were stopped. P18C
+placed the top on the tile's clock-tree views, which the flow now uses
+for floorplan and placement, and was routed on them as a trial. P18
+repeats P18C's placement exactly and builds its tree and routes on the
+routed tile's views with the routing layers' capacitance scaled by 1.2
+in the estimates.

@@ -1,26 +1,26 @@
 name,figure,value
-eider_rs,bench_cycles,3534
+eider_rs,bench_cycles,3546
 eider_rs,bench_peak_issue,8
 eider_rs,bench_ready_issue_cycles,4
-eider_rs,bench_sustained_ipc,3.895
+eider_rs,bench_sustained_ipc,3.883
 eider_rs,bench_workload_end_ns,3920.2
 eider_rs,bench_workload_start_ns,372.204
-eider_rs,cell_area_um2,5273.02
+eider_rs,cell_area_um2,5480.52
 eider_rs,core_area_um2,122050
 eider_rs,die_area_um2,125257
 eider_rs,excepted_endpoints,32
 eider_rs,exceptions,3
-eider_rs,hold_slack_ns,-0.001092
+eider_rs,hold_slack_ns,-0.012061
 eider_rs,period_ns,1.176
-eider_rs,power_mw,119.508
-eider_rs,setup_slack_ns,-0.08224
-eider_rs,synth_cells,16972
-eider_rs,timed_endpoints,30710
-eider_rs,wire_length_um,1.55642e+06
-eider_tile,bench_cycles,3534
+eider_rs,power_mw,120.979
+eider_rs,setup_slack_ns,-0.065022
+eider_rs,synth_cells,17138
+eider_rs,timed_endpoints,30770
+eider_rs,wire_length_um,1.56313e+06
+eider_tile,bench_cycles,3546
 eider_tile,bench_peak_issue,8
 eider_tile,bench_ready_issue_cycles,4
-eider_tile,bench_sustained_ipc,3.895
+eider_tile,bench_sustained_ipc,3.883
 eider_tile,bench_workload_end_ns,3920.2
 eider_tile,bench_workload_start_ns,372.204
 eider_tile,cell_area_um2,5385.9
@@ -30,7 +30,7 @@ eider_tile,excepted_endpoints,0
 eider_tile,exceptions,2
 eider_tile,hold_slack_ns,0.006112
 eider_tile,period_ns,1.176
-eider_tile,power_mw,9.37762
+eider_tile,power_mw,9.37874
 eider_tile,setup_slack_ns,-0.033985
 eider_tile,synth_cells,37914
 eider_tile,timed_endpoints,13758
