@@ -9,10 +9,10 @@ behaviour and ports are given in the Eider-RS interface and register map, its
 structure in the Eider-RS block specification, and its layout in the
 Eider-RS floorplan, clocks and power grid.
 
-The figures below come from the last full layout of each level, run P17
-for the top and run T15 for the tile (Eider-RS run table), and from the
+The figures below come from the last full layout of each level, run P18
+for the top and run T16 for the tile (Eider-RS run table), and from the
 whole sign-off run on each; where a figure was measured only on an
-earlier top, run P12b, P14b or P15, it says so. These runs keep the
+earlier top, run P12b, P14b, P15 or P17, it says so. These runs keep the
 floorplan, pins and bumps of run P10, so figures counted on P10's database
 hold for them. Neither level is signed off, and section 10 lists what is
 still open.
@@ -271,10 +271,8 @@ shift. The chains of the top hold rising-edge flops only.
 In shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every clock
 gate is open. Every chain shifts one place a cycle, so one load of the longest
 chain takes 6,656 shifts, or 66.6 us. In function ``scan_en`` must be held at
-0. Run P17 was built without the lock-up latches. With them, the shift
-simulation passes on chains 0 to 3 of the synthesized top over the tile's
-stitched netlist. Chains 4 to 6 are stitched in the top's layout and are
-simulated on its final netlist.
+0. The shift simulation of the final netlists of P18 and T16 passes on all
+seven chains.
 
 8. Power
 ========
@@ -309,19 +307,19 @@ only at its M9 straps.
 ---------------------
 
 Power is measured by the top's sign-off on the sustained workload at TT and
-850 MHz (run P17, each tile counted at its own run's power, T15). The
+850 MHz (run P18, each tile counted at its own run's power, T16). The
 current per bump assumes that every bump carries an equal share.
 
 ===================================  ====================
 Figure                               Value
 ===================================  ====================
-Block, function                      119.5 mW
-The eight tiles                      75.0 mW (9.378 mW each)
-The top's own cells                  44.5 mW
-Current at 0.70 V                    171 mA
-Current per bump, measured power     8.5 mA
-Current per bump, 1.25 x power       10.7 mA
-Block, shift                         31.6 mW
+Block, function                      121.0 mW
+The eight tiles                      75.0 mW (9.379 mW each)
+The top's own cells                  46.0 mW
+Current at 0.70 V                    173 mA
+Current per bump, measured power     8.6 mA
+Current per bump, 1.25 x power       10.8 mA
+Block, shift                         31.8 mW
 ===================================  ====================
 
 8.3 Static IR drop
@@ -335,17 +333,16 @@ the two levels in function mode are given below.
 =====  ====  =====================  =====================  =====  =======
 Level  Run   VDD                    VSS                    Limit  Verdict
 =====  ====  =====================  =====================  =====  =======
-Top    P17   1.76% (12.3 mV)        1.55% (10.9 mV)        2.0%   pass
-Tile   T15   0.33% (2.3 mV)         0.37% (2.6 mV)         0.4%   pass
+Top    P18   1.64% (11.5 mV)        1.42% (9.9 mV)         2.0%   pass
+Tile   T16   0.33% (2.3 mV)         0.37% (2.6 mV)         0.4%   pass
 =====  ====  =====================  =====================  =====  =======
 
 The north and south edges' port cells stand in sixteen rows, which took the
 top's drop from P10's 2.22% to 1.13% in P12b; P14b's stronger bus
-repeaters raised it to 1.69%, P15 read 1.71%, and P17 reads the figure
-above. At 1.25
-times the power of each mode, the drops of both levels of P17 and T15 sum
-to 2.61% on VDD and 2.41% on VSS in function mode, and to 0.40% in shift
-mode, within the 3% budget (P15: 2.55% and 2.23%).
+repeaters raised it to 1.69%, P17 read 1.76%, and P18 reads the figure
+above. At 1.25 times the power of each mode, the drops of both levels of
+P18 and T16 sum to 2.45% on VDD and 2.24% on VSS in function mode, and to
+0.40% in shift mode, within the 3% budget (P17: 2.61% and 2.41%).
 
 9. Routing layers
 =================
@@ -371,20 +368,16 @@ chip reaches the block only at the edge pins and, above M9, at the bumps.
 10. Status and open items
 =========================
 
-Neither level has passed sign-off. The tile's whole run (T15) is SIGNOFF
-OPEN with slack and electrical open. The top's whole run (P17) gave
-SIGNOFF FAIL: its routing, DRC and LVS checks passed every item but the
-pending rows left from P15 (removed since), its mutant check did not run
-(its compile was killed for lack of memory), and slack, electrical,
-levels (on the tile's OPEN) and goals are open. The views of run P17
-therefore serve for planning only.
+Neither level has passed sign-off. The tile's whole run (T16) is SIGNOFF
+OPEN with slack and electrical open. The top's whole run (P18) gave
+SIGNOFF FAIL with 22 checks passing: routing and LVS fail on two shorts that its detailed route left, clocks on the slew of two lock-up latch clock pins, and slack, levels (on the tile's OPEN) and goals are open. The views of run P18 therefore serve for planning only.
 
 The figures of these notes that still rest on estimates are listed below.
 
 ==============================  =============================================
 Figure                          Basis
 ==============================  =============================================
-Power of the tiles in P17       each tile at the power of its own run (T15)
+Power of the tiles in P18       each tile at the power of its own run (T16)
                                 on the workload, not at the activity the top
                                 gives it
 Current per bump                power over the bump count, with an equal
@@ -396,24 +389,26 @@ The items below are open, each with the run that measured it.
 =========================  =====  =============================================
 Item                       Run    Figure
 =========================  =====  =============================================
-Top setup                  P17    -82.2 ps at SS over 225 endpoints: the ready
-                                  lookup's outputs to tile 4, behind launching
-                                  flops that a later leaf of the register tree
-                                  clocks; TT and FF pass
-Top hold                   P17    -1.1 ps at FF on one endpoint, from a rename
-                                  input to its dispatch register
-Slew and port buffers      P17    26 pins over 320 ps at SS, worst a ready
-                                  table input at 327.8 ps; one register-file
-                                  read data port without a buffer
-Flat timing, both levels   P17,   setup -89.3 ps at SS, hold -10.6 ps at FF
-                           T15    in function mode and -1.1 ps in shift mode
-Tile setup and slew        T15    -34.0 ps at SS, 15 pins over the slew limit,
-                                  worst 356.0 ps
-Sustained workload         P17    3.895 ops per cycle against 4.0 (bench)
+Top setup                  P18    -65.0 ps at SS over 59 endpoints: the
+                                  registered core reset into the ready table,
+                                  and the dispatch sources into tile 4; TT and
+                                  FF pass
+Top hold                   P18    -12.1 ps at FF on 4 ready-table endpoints
+Top routing and LVS        P18    2 M2 shorts between three ready-table nets,
+                                  one LVS short
+Top clock slew             P18    2 lock-up latch clock pins at 66.5 ps at TT,
+                                  over the 60 ps limit
+Flat timing, both levels   P18,   setup -65.0 ps at SS; in function mode hold
+                           T16    -31.5 ps at FF on tile-to-lock-up-latch
+                                  paths, which hold a value only in shift;
+                                  -12.1 ps at FF in shift mode
+Tile setup and slew        T16    -34.0 ps at SS, the ``grant_mask`` output
+                                  budget missed by 10.9 ps, 15 pins over the
+                                  slew limit, worst 356.0 ps
+Sustained workload         P18    3.883 ops per cycle against 4.0 (bench)
 Release                    \-     no clean-checkout sign-off of both levels
 =========================  =====  =============================================
 
-The top's routing, DRC and LVS are clean in P17. The routed ECO, which
-repairs setup, hold and slew on the extracted wires and moves the
-lookup's launching flops to their earlier leaf clock, has not ended a
-run on P17 (P17C), and its detailed route stalled on T15 (T15E2).
+The top's slew, capacitance and port buffers pass in P18. The routed ECO,
+which repairs setup, hold and slew on the extracted wires, was not run on
+P18, and its detailed route stalled on T15 (T15E2).

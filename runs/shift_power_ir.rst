@@ -267,3 +267,26 @@ Every sum is within the 3% limit. The grid check passed on both databases
 (all eight tiles alike) and failed on its two disturbed copies, the drop
 solves agreed with the solver's terminal drops, and the six bad-input cases
 of ``tests/cases/ir_cases.py`` failed as they must.
+
+9. Runs T16 and P18
+===================
+
+``make grid-pages`` and ``make check-ir`` on P18's final database with
+T16's, after P18's whole sign-off run (its function-mode drop: 1.64% on VDD
+and 1.42% on VSS, 121.0 mW). Shift power from the scan shift simulation:
+tile 3.196 mW, top 31.799 mW (0.290% on VDD and 0.279% on VSS at its own
+power). The budget at 1.25 times the power of each mode:
+
+========  ====  ========  =========  =========
+Mode      Rail  Tile      Top        Sum
+========  ====  ========  =========  =========
+function  VDD   0.4073%   2.0461%    2.4535%
+function  VSS   0.4623%   1.7742%    2.2366%
+shift     VDD   0.0352%   0.3620%    0.3971%
+shift     VSS   0.0470%   0.3488%    0.3957%
+========  ====  ========  =========  =========
+
+Every sum is within the 3% limit, and the bad-input cases of
+``tests/cases/ir_cases.py`` failed as they must. The grid check passed on
+both databases (all eight tiles alike) and on its disturbed copies failed
+as it must; the grid pages were written again from these databases.
