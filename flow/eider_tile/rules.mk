@@ -277,18 +277,21 @@ tile-cts-views: $(CTS_VIEWS) $(CTS_VIEWS_DIR)/$(DESIGN_NAME).lef
 # One session for each corner, since a view written with several
 # corners loaded takes the slow clock-to-output.
 # They take the routed views' names, so that the top reads either folder.
+# They are written after the chains are stitched (3_3_scan), since on
+# the placed database scan_out is still tied low and has no arc, and the
+# top's lock-up latches behind it would have no path to time.
 ABSTRACT_DIR := $(BUILD_DIR)/abstract
 VIEWS := $(foreach pvt,SS TT FF,$(ABSTRACT_DIR)/$(DESIGN_NAME)_$(pvt).lib)
-VIEW_INPUTS := $(call stamp,$(FLOW_SCRIPTS)/load.tcl $(SDC_FILE) $(ABSTRACT_SDC) $(BUILD_DIR)/place.odb)
+VIEW_INPUTS := $(call stamp,$(FLOW_SCRIPTS)/load.tcl $(SDC_FILE) $(ABSTRACT_SDC) $(BUILD_DIR)/3_3_scan.odb)
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS) $(call stamp,$(FLOW_SCRIPTS)/timing_view.tcl)
 	@mkdir -p $(@D)
-	$(call TIMED,view_$*) env VIEW_CORNER=$(VIEW_CORNER_$*) STAGE_INPUT=$(BUILD_DIR)/place.odb STAGE_OUTPUT=$@ \
+	$(call TIMED,view_$*) env VIEW_CORNER=$(VIEW_CORNER_$*) STAGE_INPUT=$(BUILD_DIR)/3_3_scan.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/timing_view.tcl > $(LOGS)/view_$*.log 2>&1
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(VIEW_INPUTS) $(call stamp,$(FLOW_SCRIPTS)/abstract_lef.tcl)
 	@mkdir -p $(@D)
-	$(call TIMED,lef) env STAGE_INPUT=$(BUILD_DIR)/place.odb STAGE_OUTPUT=$@ \
+	$(call TIMED,lef) env STAGE_INPUT=$(BUILD_DIR)/3_3_scan.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) $(FLOW_SCRIPTS)/abstract_lef.tcl > $(LOGS)/lef.log 2>&1
 
 tile-abstract: $(VIEWS) $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
