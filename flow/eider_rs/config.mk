@@ -157,6 +157,9 @@ export DELAY_BUFFER      = BUFx4f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER  = M5
 export CLOCK_MIN_LAYER   = M4
 export CLOCK_SLEW_LIMIT  = 60
+# The routed ECO groups a leaf net's slow clock sinks that stand within
+# this many um of one another in x and y, and buffers each group.
+export CLOCK_SINK_SPAN   = 30
 # The tiles' registers are balanced to the top's at SS, with the drift
 # of P14b's routed register tree allowed for (clock_tree.tcl).
 export BALANCE_CORNER          = slow

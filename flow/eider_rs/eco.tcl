@@ -15,9 +15,31 @@ proc violators {check} {
     return [regexp -all {VIOLATED} [sta::redirect_string_end]]
 }
 
+# Centre of a cell, in um
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Clock pins of the top's registers and latches whose slew is over
+# CLOCK_SLEW_LIMIT at any corner loaded, by net
+proc slow_clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "eider_tile"} {
+            continue
+        }
+        if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_LIMIT)} {
+            dict lappend sinks [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    return $sinks
+}
+
 proc misses {} {
     return [expr {[sta::worst_slack -max -scene slow] < 0.0 || [sta::worst_slack -min -scene fast] < 0.0 \
-        || [violators -max_slew] || [violators -max_capacitance]}]
+        || [violators -max_slew] || [violators -max_capacitance] || [dict size [slow_clock_sinks]] > 0}]
 }
 
 if {![misses]} {
@@ -48,6 +70,65 @@ set nets_before {}
 foreach net [$block getNets] {
     dict set nets_before [$net getName] 1
 }
+
+# ========================= Clock slew ==============================
+# The tree stage gives the slow sinks of a leaf net one buffer at their
+# mean place. Where they stand far apart that buffer's wire is as long
+# as the one it replaced: on P18 the lock-up latches of tiles 1 and 2
+# (x = 97 to 237 um) shared one such buffer at x = 169 um, and two of
+# them read 66.5 ps at TT in sign-off, over its 60 ps. Here the slow
+# sinks of a net are grouped by place, no two in a group more than
+# CLOCK_SINK_SPAN apart in x or y, and each group gets a buffer at its
+# mean place.
+set clock_leaves 0
+dict for {net pins} [slow_clock_sinks] {
+    set placed {}
+    foreach pin $pins {
+        lassign [cell_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+        lappend placed [list $x $y $pin]
+    }
+    set groups {}
+    foreach entry [lsort -real -index 0 $placed] {
+        lassign $entry x y pin
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            set fits 1
+            foreach member $group {
+                if {abs([lindex $member 0] - $x) > $::env(CLOCK_SINK_SPAN)
+                    || abs([lindex $member 1] - $y) > $::env(CLOCK_SINK_SPAN)} {
+                    set fits 0
+                    break
+                }
+            }
+            if {$fits} {
+                lset groups $index [concat $group [list $entry]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $entry]
+        }
+    }
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $group {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) end] \
+            -net [get_nets $net] \
+            -load_pins [lmap member $group {lindex $member 2}] \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+            -buffer_name eco_clock_leaf$clock_leaves
+        puts [format "Clock leaf eco_clock_leaf%d on %s: %d sinks" $clock_leaves $net $count]
+        incr clock_leaves
+    }
+}
+puts "Clock leaf buffers for slow sinks: $clock_leaves"
 
 # The repair re-estimates each net that it changes. Without a source of
 # estimates it falls back to wire-load models (EST-0027), and the changed
