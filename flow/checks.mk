@@ -32,6 +32,11 @@ endef
 define scan_steps
 	$(call check_step,scan_shift_tile,python3 scripts/scan_shift_sim.py --level tile)
 	$(call check_step,scan_shift_top,python3 scripts/scan_shift_sim.py --level top)
+	$(call check_step,scan_false_path,env CHECK_TILE_DB=$(BUILD)/eider_tile/final/6_final.odb \
+	    CHECK_TOP_DB=$(TOP_BUILD)/final/6_final.odb $(CHECK_OPENROAD) scripts/check_scan_false_path.tcl)
+	$(call check_step,scan_false_path_fails,env SCAN_TILE_DB=$(BUILD)/eider_tile/final/6_final.odb \
+	    SCAN_TOP_DB=$(TOP_BUILD)/final/6_final.odb SCAN_CASES_OUT=$(CHECKS)/scan_false_path \
+	    bash tests/cases/scan_false_path_fails.sh)
 endef
 
 define four_state_steps

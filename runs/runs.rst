@@ -70,6 +70,7 @@ P18C   top     7303754      global route    0.0       0.0        +17.9 FF  0    
 P18C   top     7303754      routed, final   -125.7    -5,200.6   +0.8 FF   0          0         29,882   125,257
 P18    top     7303754      clock tree      -5.3      -18.6      +19.7 FF  \-         \-        \-       125,257
 P18    top     7303754      global route    -59.0     -1,092.6   +17.1 FF  0          \-        \-       125,257
+P18    top     7303754      routed, final   -65.0     -1,333.5   -12.1 FF  0          2         30,770   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
