@@ -200,11 +200,11 @@ export ROUTE_THREADS          = 8
 # a pass. The route stops there so that its database is written; the
 # markers left stand in the route's report.
 export DETAIL_ROUTE_ITERATIONS = 13
-# The routed ECO repairs slew, setup and hold on the extracted wires
-# and routes its changes again (eco.tcl). The final database is written
-# from the detailed route (P17); TOP_ECO=1 on make's command line puts
-# the ECO in (P17C).
-export TOP_ECO                = 0
+# The routed ECO repairs slew, setup, hold and clock slew on the
+# extracted wires and routes its changes again (eco.tcl), and the final
+# database is written from it (P18E). TOP_ECO=0 on make's command line
+# writes it from the detailed route.
+export TOP_ECO                = 1
 # The clock tree, and the routed ECO when it is put in, give the
 # lookup's launching flops the earliest of their leaf clock nets.
 export LOOKUP_EARLY_LEAF      = 1
