@@ -9,8 +9,9 @@ behaviour and ports are given in the Eider-RS interface and register map, its
 structure in the Eider-RS block specification, and its layout in the
 Eider-RS floorplan, clocks and power grid.
 
-The figures below come from the last full layout of each level, run P18
-for the top and run T16 for the tile (Eider-RS run table), and from the
+The figures below come from the last full layout of each level, run P18E
+for the top (P18's route repaired by the routed ECO) and run T16 for the
+tile (Eider-RS run table), and from the
 whole sign-off run on each; where a figure was measured only on an
 earlier top, run P12b, P14b, P15 or P17, it says so. These runs keep the
 floorplan, pins and bumps of run P10, so figures counted on P10's database
@@ -271,8 +272,16 @@ shift. The chains of the top hold rising-edge flops only.
 In shift mode ``scan_en`` is held at 1, both clocks run at 10 ns and every clock
 gate is open. Every chain shifts one place a cycle, so one load of the longest
 chain takes 6,656 shifts, or 66.6 us. In function ``scan_en`` must be held at
-0. The shift simulation of the final netlists of P18 and T16 passes on all
+0. The shift simulation of the final netlists of P18E and T16 passes on all
 seven chains.
+
+The function mode's constraints cut every path into a tile's ``scan_in`` and
+into a lock-up latch's D pin, because in function mode neither can reach a
+register. A tile's ``scan_in`` reaches only the scan input of its chain's first
+flop, which ``scan_en`` deselects, and a latch's Q reaches only the next tile's
+``scan_in``. ``scripts/check_scan_false_path.tcl`` proves this on the final
+databases of both levels. A chip that changes ``scan_en`` within a function
+cycle, or reuses the scan ports, breaks this exception.
 
 8. Power
 ========
@@ -307,17 +316,17 @@ only at its M9 straps.
 ---------------------
 
 Power is measured by the top's sign-off on the sustained workload at TT and
-850 MHz (run P18, each tile counted at its own run's power, T16). The
+850 MHz (run P18E, each tile counted at its own run's power, T16). The
 current per bump assumes that every bump carries an equal share.
 
 ===================================  ====================
 Figure                               Value
 ===================================  ====================
-Block, function                      121.0 mW
+Block, function                      121.2 mW
 The eight tiles                      75.0 mW (9.379 mW each)
-The top's own cells                  46.0 mW
+The top's own cells                  46.2 mW
 Current at 0.70 V                    173 mA
-Current per bump, measured power     8.6 mA
+Current per bump, measured power     8.7 mA
 Current per bump, 1.25 x power       10.8 mA
 Block, shift                         31.8 mW
 ===================================  ====================
@@ -333,16 +342,16 @@ the two levels in function mode are given below.
 =====  ====  =====================  =====================  =====  =======
 Level  Run   VDD                    VSS                    Limit  Verdict
 =====  ====  =====================  =====================  =====  =======
-Top    P18   1.64% (11.5 mV)        1.42% (9.9 mV)         2.0%   pass
+Top    P18E  1.64% (11.5 mV)        1.51% (10.6 mV)        2.0%   pass
 Tile   T16   0.33% (2.3 mV)         0.37% (2.6 mV)         0.4%   pass
 =====  ====  =====================  =====================  =====  =======
 
 The north and south edges' port cells stand in sixteen rows, which took the
 top's drop from P10's 2.22% to 1.13% in P12b; P14b's stronger bus
-repeaters raised it to 1.69%, P17 read 1.76%, and P18 reads the figure
+repeaters raised it to 1.69%, P17 read 1.76%, and P18E reads the figure
 above. At 1.25 times the power of each mode, the drops of both levels of
-P18 and T16 sum to 2.45% on VDD and 2.24% on VSS in function mode, and to
-0.40% in shift mode, within the 3% budget (P17: 2.61% and 2.41%).
+P18E and T16 sum to 2.46% on VDD and 2.35% on VSS in function mode, and to
+0.40% in shift mode, within the 3% budget.
 
 9. Routing layers
 =================
@@ -369,15 +378,18 @@ chip reaches the block only at the edge pins and, above M9, at the bumps.
 =========================
 
 Neither level has passed sign-off. The tile's whole run (T16) is SIGNOFF
-OPEN with slack and electrical open. The top's whole run (P18) gave
-SIGNOFF FAIL with 22 checks passing: routing and LVS fail on two shorts that its detailed route left, clocks on the slew of two lock-up latch clock pins, and slack, levels (on the tile's OPEN) and goals are open. The views of run P18 therefore serve for planning only.
+OPEN with slack and electrical open. The top's whole run (P18E) gave
+SIGNOFF FAIL with 23 checks passing. Its routing, LVS and clock checks
+failed only on pending rows left from P18, under which nothing failed,
+and those rows were then removed. Slack, levels (on the tile's OPEN) and
+goals are open. The views of run P18E therefore serve for planning only.
 
 The figures of these notes that still rest on estimates are listed below.
 
 ==============================  =============================================
 Figure                          Basis
 ==============================  =============================================
-Power of the tiles in P18       each tile at the power of its own run (T16)
+Power of the tiles in P18E      each tile at the power of its own run (T16)
                                 on the workload, not at the activity the top
                                 gives it
 Current per bump                power over the bump count, with an equal
@@ -389,26 +401,23 @@ The items below are open, each with the run that measured it.
 =========================  =====  =============================================
 Item                       Run    Figure
 =========================  =====  =============================================
-Top setup                  P18    -65.0 ps at SS over 59 endpoints: the
-                                  registered core reset into the ready table,
-                                  and the dispatch sources into tile 4; TT and
-                                  FF pass
-Top hold                   P18    -12.1 ps at FF on 4 ready-table endpoints
-Top routing and LVS        P18    2 M2 shorts between three ready-table nets,
-                                  one LVS short
-Top clock slew             P18    2 lock-up latch clock pins at 66.5 ps at TT,
-                                  over the 60 ps limit
-Flat timing, both levels   P18,   setup -65.0 ps at SS; in function mode hold
-                           T16    -31.5 ps at FF on tile-to-lock-up-latch
-                                  paths, which hold a value only in shift;
-                                  -12.1 ps at FF in shift mode
+Top setup                  P18E   -35.5 ps at SS over 34 endpoints: the
+                                  registered core reset's fanout tree into the
+                                  ready table, and the dispatch sources into
+                                  tiles 4 and 0; TT and FF pass
+Flat timing, both levels   P18E,  setup -39.6 ps at SS; in function mode hold
+                           T16    -1.7 ps at FF on the input
+                                  ``rn_disp_opcode[6]``, whose delay the flat
+                                  run counts from the mean arrival of every
+                                  register, the tiles' included
 Tile setup and slew        T16    -34.0 ps at SS, the ``grant_mask`` output
                                   budget missed by 10.9 ps, 15 pins over the
                                   slew limit, worst 356.0 ps
-Sustained workload         P18    3.883 ops per cycle against 4.0 (bench)
+Sustained workload         P18E   3.883 ops per cycle against 4.0 (bench)
 Release                    \-     no clean-checkout sign-off of both levels
 =========================  =====  =============================================
 
-The top's slew, capacitance and port buffers pass in P18. The routed ECO,
-which repairs setup, hold and slew on the extracted wires, was not run on
-P18, and its detailed route stalled on T15 (T15E2).
+The top's routing, LVS, hold, slew, clock slew, capacitance and port
+buffers pass in P18E. The routed ECO, which repairs setup, hold and slew
+on the extracted wires, stalled in its detailed route on T15 (T15E2) and
+has not been run on T16.

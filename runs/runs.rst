@@ -71,6 +71,7 @@ P18C   top     7303754      routed, final   -125.7    -5,200.6   +0.8 FF   0    
 P18    top     7303754      clock tree      -5.3      -18.6      +19.7 FF  \-         \-        \-       125,257
 P18    top     7303754      global route    -59.0     -1,092.6   +17.1 FF  0          \-        \-       125,257
 P18    top     7303754      routed, final   -65.0     -1,333.5   -12.1 FF  0          2         30,770   125,257
+P18E   top     7303754      routed ECO      -35.5     -404.7     +7.5 FF   0          0         31,262   125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -502,4 +503,7 @@ placed the top on the tile's clock-tree views, which the flow now uses
 for floorplan and placement, and was routed on them as a trial. P18
 repeats P18C's placement exactly and builds its tree and routes on the
 routed tile's views with the routing layers' capacitance scaled by 1.2
-in the estimates.
+in the estimates. P18E runs the routed ECO on P18's route (record
+``top_spine_plan.rst``, section 15): routing, LVS, hold and clock slew
+clean, setup -35.5 ps at SS. Its final database is the one signed off,
+and the flow now writes the top's final database from the ECO.

@@ -290,3 +290,27 @@ Every sum is within the 3% limit, and the bad-input cases of
 ``tests/cases/ir_cases.py`` failed as they must. The grid check passed on
 both databases (all eight tiles alike) and on its disturbed copies failed
 as it must; the grid pages were written again from these databases.
+
+10. Runs T16 and P18E
+=====================
+
+The same steps on P18E's final database with T16's, after P18E's whole
+sign-off run (its function-mode drop: 1.64% on VDD and 1.51% on VSS,
+121.2 mW). Shift power from the scan shift simulation: tile 3.196 mW, top
+31.821 mW (0.290% on VDD and 0.279% on VSS at its own power). The budget
+at 1.25 times the power of each mode:
+
+========  ====  ========  =========  =========
+Mode      Rail  Tile      Top        Sum
+========  ====  ========  =========  =========
+function  VDD   0.4073%   2.0518%    2.4591%
+function  VSS   0.4623%   1.8880%    2.3503%
+shift     VDD   0.0352%   0.3620%    0.3971%
+shift     VSS   0.0470%   0.3488%    0.3957%
+========  ====  ========  =========  =========
+
+Every sum is within the 3% limit, and the bad-input cases failed as they
+must. The grid check passed on both databases and failed on its
+disturbed copies, and the grid pages were written again. The worst VSS
+point stays at the same repeater as in P18, and its drop rose from 9.9 mV
+to 10.6 mV. The cause of the rise was not examined.

@@ -5,18 +5,18 @@ eider_rs,bench_ready_issue_cycles,4
 eider_rs,bench_sustained_ipc,3.883
 eider_rs,bench_workload_end_ns,3920.2
 eider_rs,bench_workload_start_ns,372.204
-eider_rs,cell_area_um2,5480.52
+eider_rs,cell_area_um2,5533.85
 eider_rs,core_area_um2,122050
 eider_rs,die_area_um2,125257
-eider_rs,excepted_endpoints,32
-eider_rs,exceptions,3
-eider_rs,hold_slack_ns,-0.012061
+eider_rs,excepted_endpoints,60
+eider_rs,exceptions,4
+eider_rs,hold_slack_ns,0.007451
 eider_rs,period_ns,1.176
-eider_rs,power_mw,120.979
-eider_rs,setup_slack_ns,-0.065022
+eider_rs,power_mw,121.175
+eider_rs,setup_slack_ns,-0.03553
 eider_rs,synth_cells,17138
-eider_rs,timed_endpoints,30770
-eider_rs,wire_length_um,1.56313e+06
+eider_rs,timed_endpoints,30742
+eider_rs,wire_length_um,1.56946e+06
 eider_tile,bench_cycles,3546
 eider_tile,bench_peak_issue,8
 eider_tile,bench_ready_issue_cycles,4
