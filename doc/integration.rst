@@ -380,8 +380,9 @@ chip reaches the block only at the edge pins and, above M9, at the bumps.
 Neither level has passed sign-off. The tile's whole run (T16) is SIGNOFF
 OPEN with slack and electrical open. The top's whole run (P18E) gave
 SIGNOFF FAIL with 23 checks passing. Its routing, LVS and clock checks
-failed only on pending rows left from P18, under which nothing failed,
-and those rows were then removed. Slack, levels (on the tile's OPEN) and
+failed only on pending rows left from P18, under which nothing failed.
+Those rows were then removed, and the three checks passed in a run of
+their own. Slack, levels (on the tile's OPEN) and
 goals are open. The views of run P18E therefore serve for planning only.
 
 The figures of these notes that still rest on estimates are listed below.
