@@ -72,6 +72,7 @@ P18    top     7303754      clock tree      -5.3      -18.6      +19.7 FF  \-   
 P18    top     7303754      global route    -59.0     -1,092.6   +17.1 FF  0          \-        \-       125,257
 P18    top     7303754      routed, final   -65.0     -1,333.5   -12.1 FF  0          2         30,770   125,257
 P18E   top     7303754      routed ECO      -35.5     -404.7     +7.5 FF   0          0         31,262   125,257
+P18E2  top     7303754      routed ECO      -19.1     -80.1      +16.1 FF  0          0         \-       125,257
 =====  ======  ===========  ==============  ========  =========  ========  =========  ========  =======  =========
 
 T1 and T2 differ only in the synthesis script (record ``tile_synthesis.rst``).
@@ -506,4 +507,6 @@ routed tile's views with the routing layers' capacitance scaled by 1.2
 in the estimates. P18E runs the routed ECO on P18's route (record
 ``top_spine_plan.rst``, section 15): routing, LVS, hold and clock slew
 clean, setup -35.5 ps at SS. Its final database is the one signed off,
-and the flow now writes the top's final database from the ECO.
+and the flow now writes the top's final database from the ECO. P18E2
+is a second ECO round on P18E's route, run by hand as a trial and not
+signed off.

@@ -93,7 +93,8 @@ Open, each with its figure in signoff/pending or runs/:
   the registered core reset's fanout tree into the 256 ready registers
   (about 1.15 ns of data, launched 46 ps after those registers are
   clocked) and the dispatch sources into tiles 4 and 0; the routed
-  ECO's repair read 0.0 ps by estimate before its reroute
+  ECO's repair read 0.0 ps by estimate before its reroute, and a
+  second round run by hand as a trial read -19.1 ps, not signed off
   (runs/top_spine_plan.rst, section 15);
 - flat timing: function setup -39.6 ps at SS, and function hold -1.7 ps
   at FF on one input, read against the mean clock arrival of every
