@@ -333,7 +333,7 @@ A tile returns one credit for each entry that it frees on
 ``rn_credit_return[p]``, at most one per cycle. An entry is freed in the cycle
 ``G`` of its op's last grant, or in cycle ``W+6`` if that is later, where
 ``W`` is the cycle of the latest accepted wakeup of a load that the op depends
-on, directly or through other ops, and that had not resolved at the grant.
+on, directly or through other ops.
 The credit of an entry freed in cycle ``F`` is on ``rn_credit_return[p]`` in
 cycle ``F+2``, or one cycle later for each earlier credit of the port still
 waiting. Entries freed in the same cycle are returned in consecutive cycles.
