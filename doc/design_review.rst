@@ -209,6 +209,18 @@ specification.
        bench (pass); in run P14b the lookup's outputs miss by 65.2 ps at
        SS against 133.4 ps in P12b, which still leaves this row's timing
        open
+   * - DR-19
+     - Run P18E missed setup at SS by 35.5 ps on paths from the core reset
+       register into the 256 ready registers. The one register reached them
+       through a buffer tree of about 1.15 ns, shared with every other load
+       of the core reset.
+     - serious
+     - The ready table's rows take their own copies of the core reset
+       register, one for each row of 16 ready bits, each written from
+       ``rst_n`` as the core reset register is. No cycle changes.
+     - sequential equivalence of the top with the frozen RTL
+       (``tests/equiv/run.sh``, 14,773 signals proven by induction) and the
+       block bench (16 of 16 pass)
 
 Coverage is claimed for a row only where its run exists and fails on the
 behaviour before the fix. Rows marked planned have not been run yet, and rows

@@ -161,9 +161,13 @@ export CLOCK_SLEW_LIMIT  = 60
 # this many um of one another in x and y, and buffers each group.
 export CLOCK_SINK_SPAN   = 30
 # The tiles' registers are balanced to the top's at SS, with the drift
-# of P14b's routed register tree allowed for (clock_tree.tcl).
+# of P14b's routed register tree allowed for (clock_tree.tcl), and
+# 15 ps more since P18E: there the paths from the top's registers into
+# the tiles held the worst setup at SS (-30.9 ps, 140 endpoints within
+# 30 ps), while the paths from the tiles into the top's registers kept
+# +145 ps and those from the tiles to the block's outputs +24.5 ps.
 export BALANCE_CORNER          = slow
-export BALANCE_ROUTE_ALLOWANCE = 23
+export BALANCE_ROUTE_ALLOWANCE = 38
 # Hold at FF fell by 11 ps from global to detailed route on the rename
 # inputs' registers (P10), so hold is repaired with 20 ps to spare.
 export HOLD_MARGIN       = 20
@@ -202,9 +206,11 @@ export ROUTE_THREADS          = 8
 export DETAIL_ROUTE_ITERATIONS = 13
 # The routed ECO repairs slew, setup, hold and clock slew on the
 # extracted wires and routes its changes again (eco.tcl), and the final
-# database is written from it (P18E). TOP_ECO=0 on make's command line
-# writes it from the detailed route.
-export TOP_ECO                = 1
+# database is written from it. TOP_ECO is its number of rounds, each on
+# the extracted wires of the one before: on P18's route one round read
+# -35.5 ps at SS (P18E), and a second -19.1 ps (P18E2). TOP_ECO=0 on
+# make's command line writes the final database from the detailed route.
+export TOP_ECO                = 2
 # The clock tree, and the routed ECO when it is put in, give the
 # lookup's launching flops the earliest of their leaf clock nets.
 export LOOKUP_EARLY_LEAF      = 1

@@ -6,7 +6,8 @@ source $::env(TOP_SCRIPTS)/corners.tcl
 set corners $::env(TOP_CORNERS)
 open_top $::env(STAGE_INPUT) $corners $::env(SDC_FILE) 1 $::env(ROUTED_SPEF)
 set block [ord::get_db_block]
-file delete $::env(STAGE_REPORTS)/5_3_eco_drc.rpt
+set eco $::env(ECO_STAGE)
+file delete $::env(STAGE_REPORTS)/${eco}_drc.rpt
 puts [timing_line "Routed, extracted"]
 
 proc violators {check} {
@@ -208,10 +209,10 @@ foreach inst $changed {
 dict for {name net} $clock_nets {
     dict set touched $name $net
 }
-# Nets with a marker of the detailed route go too
+# Nets with a marker of the earlier detailed route go too
 set markers 0
-if {[file exists $::env(STAGE_REPORTS)/5_2_route_drc.rpt]} {
-    set stream [open $::env(STAGE_REPORTS)/5_2_route_drc.rpt]
+if {[file exists $::env(STAGE_REPORTS)/$::env(ECO_EARLIER_DRC)]} {
+    set stream [open $::env(STAGE_REPORTS)/$::env(ECO_EARLIER_DRC)]
     foreach name [regexp -all -inline {net:\S+} [read $stream]] {
         set net [$block findNet [string range $name 4 end]]
         if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
@@ -260,7 +261,7 @@ dict for {name net} $touched {
     }
 }
 puts "ECO nets: [dict size $touched] routed again, $markers of them for router markers, $remade made again"
-global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/${::eco}_congestion.rpt -allow_congestion
 tiles_for_router 0
 global_connect
 
@@ -315,7 +316,7 @@ proc clear_around {iterm} {
             $pin connect $net
         }
     }
-    global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/5_3_eco_access_congestion.rpt -allow_congestion
+    global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/${::eco}_access_congestion.rpt -allow_congestion
     tiles_for_router 0
     return [dict size $nets]
 }
@@ -324,7 +325,7 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route \
         -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-        -output_drc $::env(STAGE_REPORTS)/5_3_eco_drc.rpt \
+        -output_drc $::env(STAGE_REPORTS)/${eco}_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1} message]
     set output [utl::teeStringEnd]

@@ -174,12 +174,32 @@ $(BUILD_DIR)/5_2_route_slow.spef: $(call stamp,$(TOP_SCRIPTS)/extract.tcl $(FLOW
 	$(call TIMED,5_2_extract) env STAGE_INPUT=$(BUILD_DIR)/5_2_route.odb SPEF_OUTPUT=$(ROUTED_SPEF) \
 	    $(OPENROAD) $(TOP_SCRIPTS)/extract.tcl > $(LOGS)/5_2_extract.log 2>&1
 
+# The routed ECO, first round, on the detailed route's extracted wires
 $(eval $(call back_end_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(BUILD_DIR)/5_2_route.odb,eco,$(BUILD_DIR)/5_2_route_slow.spef,$(ROUTE_THREADS)))
 $(BUILD_DIR)/5_3_eco.odb: $(call stamp,$(TOP_SCRIPTS)/nets.tcl)
+$(BUILD_DIR)/5_3_eco.odb: export ECO_STAGE := 5_3_eco
+$(BUILD_DIR)/5_3_eco.odb: export ECO_EARLIER_DRC := 5_2_route_drc.rpt
 
-# Fill, DEF, netlist and SPEF of each corner come with the database
-# TOP_ECO=0 writes it from the detailed route, without the routed ECO.
-ROUTED := $(BUILD_DIR)/$(if $(filter 0,$(TOP_ECO)),5_2_route,5_3_eco).odb
+# Its second round, on the first round's extracted wires: the first
+# round's repair reads its new wires only as estimates, and P18E, at
+# 0.0 ps by estimate, read -35.5 ps once routed and extracted.
+$(BUILD_DIR)/5_3_eco_slow.spef: $(call stamp,$(TOP_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(BUILD_DIR)/5_3_eco.odb)
+	$(call TIMED,5_3_extract) env STAGE_INPUT=$(BUILD_DIR)/5_3_eco.odb SPEF_OUTPUT=$(BUILD_DIR)/5_3_eco_CORNER.spef \
+	    $(OPENROAD) $(TOP_SCRIPTS)/extract.tcl > $(LOGS)/5_3_extract.log 2>&1
+
+$(eval $(call back_end_stage,5_4_eco,$(TOP_SCRIPTS)/eco.tcl,$(BUILD_DIR)/5_3_eco.odb,eco,$(BUILD_DIR)/5_3_eco_slow.spef,$(ROUTE_THREADS)))
+$(BUILD_DIR)/5_4_eco.odb: $(call stamp,$(TOP_SCRIPTS)/nets.tcl)
+$(BUILD_DIR)/5_4_eco.odb: export ECO_STAGE := 5_4_eco
+$(BUILD_DIR)/5_4_eco.odb: export ECO_EARLIER_DRC := 5_3_eco_drc.rpt
+$(BUILD_DIR)/5_4_eco.odb: export ROUTED_SPEF := $(BUILD_DIR)/5_3_eco_CORNER.spef
+
+# Fill, DEF, netlist and SPEF of each corner come with the database.
+# TOP_ECO is the number of routed ECO rounds (0, 1 or 2); 0 writes the
+# final database from the detailed route.
+ROUTED := $(BUILD_DIR)/$(if $(filter 0,$(TOP_ECO)),5_2_route,$(word $(TOP_ECO),5_3_eco 5_4_eco)).odb
+# The stage report takes the first of its DRC reports that exists, so
+# the latest route's comes first.
+ECO_DRC_REPORTS := $(foreach stage,$(wordlist $(if $(filter 2,$(TOP_ECO)),1,2),2,5_4_eco 5_3_eco),$(if $(filter 0,$(TOP_ECO)),,$(REPORTS)/$(stage)_drc.rpt))
 $(FINAL)/6_final.odb: $(call stamp,$(TOP_SCRIPTS)/final.tcl $(TOP_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(ROUTED)) $(STAMPS)/final.vars
 	@mkdir -p $(LOGS) $(@D)
 	$(call TIMED,6_final) env STAGE_INPUT=$(ROUTED) \
@@ -222,7 +242,7 @@ endef
 
 $(eval $(call stage_report,4_cts,$(BUILD_DIR)/4_cts.odb,placement,,))
 $(eval $(call stage_report,5_1_grt,$(BUILD_DIR)/5_1_grt.odb,global_routing,,))
-$(eval $(call stage_report,6_final,$(FINAL)/6_final.odb,$(FINAL)/6_final_CORNER.spef,$(if $(filter 0,$(TOP_ECO)),,$(REPORTS)/5_3_eco_drc.rpt) $(REPORTS)/5_2_route_drc.rpt,))
+$(eval $(call stage_report,6_final,$(FINAL)/6_final.odb,$(FINAL)/6_final_CORNER.spef,$(ECO_DRC_REPORTS) $(REPORTS)/5_2_route_drc.rpt,))
 
 stage_reports = $(foreach mode,func shift,$(REPORTS)/$(1)_$(mode).txt)
 
@@ -234,7 +254,7 @@ $(REPORTS)/routed.png: $(call stamp,$(TOP_SCRIPTS)/routed_picture.tcl $(FINAL)/6
 top-scan: $(BUILD_DIR)/3_5_buffers.odb
 top-cts: $(BUILD_DIR)/4_cts.odb $(call stage_reports,4_cts)
 top-route: $(BUILD_DIR)/5_2_route.odb $(call stage_reports,5_1_grt)
-top-eco: $(BUILD_DIR)/5_3_eco.odb
+top-eco: $(ROUTED)
 top-final: $(FINAL)/6_final.gds $(call stage_reports,6_final) $(REPORTS)/routed.png
 
 # ========================= Views of the routed top =================

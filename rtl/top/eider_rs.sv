@@ -70,6 +70,7 @@ module eider_rs
 
   // Resets
   logic                                  core_rst_n;
+  logic [TAGS/16-1:0]                    core_rst_row_n;
   logic                                  axi_hold;
   logic                                  state_rst;
 
@@ -123,13 +124,16 @@ module eider_rs
   // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
-  eider_rs_reset u_reset (
-    .clk        (clk),
-    .aclk       (aclk),
-    .rst_n      (rst_n),
-    .core_rst_n (core_rst_n),
-    .axi_hold   (axi_hold),
-    .state_rst  (state_rst)
+  eider_rs_reset #(
+    .COPIES (TAGS/16)
+  ) u_reset (
+    .clk             (clk),
+    .aclk            (aclk),
+    .rst_n           (rst_n),
+    .core_rst_n      (core_rst_n),
+    .core_rst_copy_n (core_rst_row_n),
+    .axi_hold        (axi_hold),
+    .state_rst       (state_rst)
   );
 
   // ----------------------------------------------------------------
@@ -180,6 +184,7 @@ module eider_rs
   ) u_ready_table (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .rst_row_n   (core_rst_row_n),
     .grant_valid (grant_valid),
     .grant_tag   (grant_tag),
     .grant_mask  (grant_mask),

@@ -10,6 +10,9 @@ module eider_rs_ready_table
   input  logic                          clk,
   input  logic                          rst_n,
 
+  // Copies of the core reset, one for each row of 16 ready bits
+  input  logic [TAGS/16-1:0]            rst_row_n,
+
   // Grant broadcasts of the tiles
   input  logic [PORTS-1:0]              grant_valid,
   input  logic [PORTS*TAG_W-1:0]        grant_tag,
@@ -186,12 +189,15 @@ module eider_rs_ready_table
   // ----------------------------------------------------------------
   // Ready bits
   // ----------------------------------------------------------------
-  // A set wins over a clear of the same register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q <= '1;
-    end else begin
-      ready_q <= set_bits | (ready_q & ~clear_bits);
+  // A set wins over a clear of the same register. Each row takes its
+  // own copy of the core reset.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (!rst_row_n[r]) begin
+        ready_q[r*ROW +: ROW] <= '1;
+      end else begin
+        ready_q[r*ROW +: ROW] <= set_bits[r*ROW +: ROW] | (ready_q[r*ROW +: ROW] & ~clear_bits[r*ROW +: ROW]);
+      end
     end
   end
 
