@@ -3,8 +3,9 @@
 # equiv_fails.sh   The equivalence check must fail on a changed top
 # ------------------------------------------------------------------
 # Copies of the top RTL, each with one fault in the registered cancel
-# union, the broadcasts' cancel check or the decoded counter, must each
-# fail tests/equiv/run.sh. The cases run side by side, one core each.
+# union, the broadcasts' cancel check, the decoded counter or the ready
+# table's reset copies, must each fail tests/equiv/run.sh. The cases
+# run side by side, one core each.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 verdicts=$(mktemp -d)
@@ -35,10 +36,12 @@ check_fails 3 "broadcasts that ignore every cancel" eider_rs_ready_table.sv \
     's/now_live\[k\] = now_valid_q\[k\] \& ~|(now_mask_q\[k\] \& cancel_late_q);/now_live[k] = now_valid_q[k];/' &
 check_fails 4 "decoded counter one count late" eider_rs_load.sv \
     's/cycle_bit <= cycle_bit_next;/cycle_bit <= cycle_bit_next \& 8'"'"'h7f;/' &
+check_fails 5 "ready row 5 left out of the core reset" eider_rs_ready_table.sv \
+    's/if (!rst_row_n\[r\]) begin/if (!rst_row_n[r] \&\& r != 5) begin/' &
 wait
 
 status=0
-for number in 1 2 3 4; do
+for number in 1 2 3 4 5; do
     if [ ! -f "$verdicts/$number.verdict" ]; then
         echo "CASE $number LEFT NO VERDICT"
         status=1
