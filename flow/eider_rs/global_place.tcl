@@ -42,9 +42,14 @@ if {$lookup ne "NULL"} {
 # The stock density penalty made the placer diverge (GPL-0307) in the
 # spine, with the wire length up by a quarter in one step. PLACE_OPTIONS
 # slows the penalty's growth.
+# The routability mode is left out. Its congestion estimate counts the
+# tiles' obstructions, so it read 60% of the gcells overflowed from the
+# first iteration, inflated cells and went back to that iteration's
+# snapshot 9 to 13 times, and whether the spine's centre region then
+# converged changed with any change of the netlist. Global routing
+# judges congestion.
 global_placement \
     -timing_driven \
-    -routability_driven \
     -density $::env(PLACE_DENSITY) \
     {*}$::env(PLACE_OPTIONS)
 

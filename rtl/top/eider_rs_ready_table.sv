@@ -191,12 +191,12 @@ module eider_rs_ready_table
   // ----------------------------------------------------------------
   // A set wins over a clear of the same register. Each row takes its
   // own copy of the core reset.
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    always_ff @(posedge clk) begin
-      if (!rst_row_n[r]) begin
-        ready_q[r*ROW +: ROW] <= '1;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (!rst_row_n[i/ROW]) begin
+        ready_q[i] <= 1'b1;
       end else begin
-        ready_q[r*ROW +: ROW] <= set_bits[r*ROW +: ROW] | (ready_q[r*ROW +: ROW] & ~clear_bits[r*ROW +: ROW]);
+        ready_q[i] <= set_bits[i] | (ready_q[i] & ~clear_bits[i]);
       end
     end
   end

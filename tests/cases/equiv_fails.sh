@@ -37,7 +37,7 @@ check_fails 3 "broadcasts that ignore every cancel" eider_rs_ready_table.sv \
 check_fails 4 "decoded counter one count late" eider_rs_load.sv \
     's/cycle_bit <= cycle_bit_next;/cycle_bit <= cycle_bit_next \& 8'"'"'h7f;/' &
 check_fails 5 "ready row 5 left out of the core reset" eider_rs_ready_table.sv \
-    's/if (!rst_row_n\[r\]) begin/if (!rst_row_n[r] \&\& r != 5) begin/' &
+    's/if (!rst_row_n\[i\/ROW\]) begin/if (!rst_row_n[i\/ROW] \&\& i\/ROW != 5) begin/' &
 wait
 
 status=0
