@@ -292,7 +292,11 @@ proc aclk_offset {} {
 # a positive offset, the second for a negative one) until the offset is
 # within half a buffer. Each batch measures the step for the next, and
 # covers three quarters of the offset left, since the first buffer
-# also unloads the port and reads short.
+# also unloads the port and reads short. The step is the offset's whole
+# change, since a batch that overshoots changes its sign. Measured as
+# the change of its size, a batch from +8.3 to -8.1 ps reads as a step
+# of 0.2 ps and asks for dozens of buffers on the other side. In P19's
+# first tree both sides then ended 450 to 500 ps later at SS.
 proc balance {offset positive_roots negative_roots} {
     set step 0.0
     for {set round 0} {$round < 8} {incr round} {
@@ -311,7 +315,10 @@ proc balance {offset positive_roots negative_roots} {
             }
         }
         refresh
-        set step [expr {abs(abs($before) - abs([$offset])) / $count}]
+        set after [$offset]
+        set step [expr {abs($before - $after) / $count}]
+        puts [format "Balance round %d: offset %.1f ps, %d x %d delay buffers, offset %.1f ps" \
+            $round $before $count [llength $roots] $after]
     }
 }
 
