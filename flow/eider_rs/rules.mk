@@ -177,8 +177,8 @@ $(BUILD_DIR)/5_2_route_slow.spef: $(call stamp,$(TOP_SCRIPTS)/extract.tcl $(FLOW
 # The routed ECO, first round, on the detailed route's extracted wires
 $(eval $(call back_end_stage,5_3_eco,$(TOP_SCRIPTS)/eco.tcl,$(BUILD_DIR)/5_2_route.odb,eco,$(BUILD_DIR)/5_2_route_slow.spef,$(ROUTE_THREADS)))
 $(BUILD_DIR)/5_3_eco.odb: $(call stamp,$(TOP_SCRIPTS)/nets.tcl)
-$(BUILD_DIR)/5_3_eco.odb: export ECO_STAGE := 5_3_eco
-$(BUILD_DIR)/5_3_eco.odb: export ECO_EARLIER_DRC := 5_2_route_drc.rpt
+$(BUILD_DIR)/5_3_eco.odb: private export ECO_STAGE := 5_3_eco
+$(BUILD_DIR)/5_3_eco.odb: private export ECO_EARLIER_DRC := 5_2_route_drc.rpt
 
 # Its second round, on the first round's extracted wires: the first
 # round's repair reads its new wires only as estimates, and P18E, at
@@ -189,9 +189,9 @@ $(BUILD_DIR)/5_3_eco_slow.spef: $(call stamp,$(TOP_SCRIPTS)/extract.tcl $(FLOW_S
 
 $(eval $(call back_end_stage,5_4_eco,$(TOP_SCRIPTS)/eco.tcl,$(BUILD_DIR)/5_3_eco.odb,eco,$(BUILD_DIR)/5_3_eco_slow.spef,$(ROUTE_THREADS)))
 $(BUILD_DIR)/5_4_eco.odb: $(call stamp,$(TOP_SCRIPTS)/nets.tcl)
-$(BUILD_DIR)/5_4_eco.odb: export ECO_STAGE := 5_4_eco
-$(BUILD_DIR)/5_4_eco.odb: export ECO_EARLIER_DRC := 5_3_eco_drc.rpt
-$(BUILD_DIR)/5_4_eco.odb: export ROUTED_SPEF := $(BUILD_DIR)/5_3_eco_CORNER.spef
+$(BUILD_DIR)/5_4_eco.odb: private export ECO_STAGE := 5_4_eco
+$(BUILD_DIR)/5_4_eco.odb: private export ECO_EARLIER_DRC := 5_3_eco_drc.rpt
+$(BUILD_DIR)/5_4_eco.odb: private export ROUTED_SPEF := $(BUILD_DIR)/5_3_eco_CORNER.spef
 
 # Fill, DEF, netlist and SPEF of each corner come with the database.
 # TOP_ECO is the number of routed ECO rounds (0, 1 or 2); 0 writes the
